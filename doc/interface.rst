@@ -1,0 +1,170 @@
+Sakaraha-ECC interface
+======================
+
+This note gives what a user sees at the ports and registers of
+``sakaraha_ecc``, fully enough to verify the block from. Port names and widths
+are in "Sakaraha-ECC specification", section Ports.
+
+Lanes
+-----
+
+Each lane is an AXI4-Stream slave of 32 bits. A beat is taken on a rising edge
+of ``clk`` where ``lane_tvalid`` and ``lane_tready`` are both high. A frame is
+272 beats, and ``lane_tlast`` is high on its last beat.
+
+- ``lane_tready`` is low while the core is in reset, before the configuration
+  has been fetched after a core reset, while the lane is disabled (taken at a
+  frame boundary), during BIST, while no slot of the lane is free, and while
+  the lane's previous syndrome vector waits for the queue.
+- A short frame (``lane_tlast`` before beat 271) is dropped, counted as a
+  framing error, and the next beat starts a new frame.
+- A long frame (no ``lane_tlast`` on beat 271) is dropped, counted as a framing
+  error, and beats are discarded up to and including the next ``lane_tlast``.
+- After a core reset the lane counts beats from the first beat it takes.
+
+Output ports
+------------
+
+Each port is an AXI4-Stream master of 128 bits. A frame is 68 row beats in row
+order followed by one status beat. ``out_tuser`` bit 0 is high on row 0 and bit
+1 on the status beat, which also has ``out_tlast``. ``out_tid`` gives the lane
+for every beat of the frame. ``out_tvalid`` is never withdrawn before its
+handshake, and the beat does not change while it waits, except that a core
+reset drops ``out_tvalid`` at once and ends the frame without a status beat.
+The receiver drops a frame that never received its status beat.
+
+Registers
+---------
+
+APB accesses take two cycles (setup and access) unless noted. ``apb_pready`` is
+high in the access cycle, except for the snapshot and BIST start, which wait for
+the core. Addresses are byte addresses, and bits 1:0 are ignored. An access to
+an address that is not in the table, or a write to a read-only register, ends
+with ``apb_pslverr`` high, reads 0 and changes nothing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x5345_4343
+     - fixed value
+   * - 0x004
+     - ``CTRL``
+     - RW
+     - 0x0000_03FF (two decoders)
+     - 7:0 lane enable, 9:8 decoder enable (bits at and above ``NUM_DECODERS`` read 0)
+   * - 0x008
+     - ``STATUS``
+     - RO
+     - 0
+     - 0 core in reset, 1 configuration not yet taken by the core, 2 BIST busy, 3 BIST done, 4 BIST passed on all 19 macros
+   * - 0x00C
+     - ``SNAPSHOT``
+     - WO
+     -
+     - a write of any value copies every counter into the snapshot
+   * - 0x010
+     - ``BIST_CTRL``
+     - WO
+     -
+     - bit 0: start BIST
+   * - 0x014
+     - ``BIST_RESULT``
+     - RO
+     - 0
+     - bit 2n+m: lane n buffer macro m (0 ``u_buf_lo``, 1 ``u_buf_hi``) passed; bits 16 to 18: queue macros 0 to 2 passed
+   * - 0x100 + 4n
+     - ``FRAMES_IN[n]``
+     - RO
+     - 0
+     - complete frames taken by lane n (snapshot)
+   * - 0x120 + 4n
+     - ``FRAMING_ERRORS[n]``
+     - RO
+     - 0
+     - frames dropped by lane n (snapshot)
+   * - 0x140
+     - ``FRAMES_CLEAN``
+     - RO
+     - 0
+     - status beats with verdict clean (snapshot)
+   * - 0x144
+     - ``FRAMES_CORRECTED``
+     - RO
+     - 0
+     - status beats with verdict corrected (snapshot)
+   * - 0x148
+     - ``FRAMES_UNCORRECTABLE``
+     - RO
+     - 0
+     - status beats with verdict uncorrectable (snapshot)
+   * - 0x14C
+     - ``ROWS_CORRECTED``
+     - RO
+     - 0
+     - sum of rows corrected over corrected frames (snapshot)
+   * - 0x150
+     - ``BITS_CORRECTED``
+     - RO
+     - 0
+     - sum of bits corrected over corrected frames (snapshot)
+
+Counters are 32 bits and wrap. They count in the core domain and are cleared by
+a core reset. Counter registers read the snapshot, which a write to
+``SNAPSHOT`` renews. That write completes once the core has copied every
+counter in one cycle, a few ``apb_pclk`` cycles later. The snapshot is cleared
+by an APB reset.
+
+Configuration
+~~~~~~~~~~~~~
+
+``CTRL`` is held in the APB domain and copied to the core by a handshake after
+every write and after every core reset. The core takes a lane's enable at that
+lane's next frame boundary and a decoder's enable when that decoder is idle.
+A disabled lane still drains the frames in its buffer. With every decoder
+disabled, errored frames wait in the queue.
+
+BIST
+~~~~
+
+A write of 1 to ``BIST_CTRL`` bit 0 starts BIST only when the core is quiet:
+every lane disabled and between frames, every slot and the queue empty, and
+every decoder and port idle. Otherwise the write ends with ``apb_pslverr`` and
+nothing starts. The write waits for the core's answer. During BIST
+``lane_tready`` and ``out_tvalid`` stay low. BIST runs March C- on all 19
+macros and then sets ``STATUS`` bit 3 and ``BIST_RESULT``. A core reset or an
+APB reset aborts it, and the results then read 0.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests
+     - outcome
+   * - input row write and port read on one lane buffer in one cycle
+     - the write goes first, and the read is taken in the next cycle
+   * - several lanes' vectors on the queue in one cycle
+     - one a cycle in round-robin order; the others hold ``lane_tready`` low until granted
+   * - two decoders' verdicts on one gather in one cycle
+     - both are taken; they are for different frames
+   * - APB ``CTRL`` write while frames flow
+     - each lane and decoder takes the change at its own boundary
+   * - APB ``SNAPSHOT`` write while counters count
+     - every counter is copied in the same core cycle; events in that cycle are in the snapshot or after it, never lost
+   * - APB access during a core reset
+     - ``SNAPSHOT`` and ``BIST_CTRL`` writes end with ``apb_pslverr``; other registers work
+   * - BIST start while traffic is held
+     - refused with ``apb_pslverr``
+   * - core reset during traffic
+     - frames in flight are dropped; ports end their frames without a status beat; counters clear
+   * - APB reset during traffic
+     - configuration returns to defaults (every lane and decoder enabled); traffic continues; a running BIST is aborted

@@ -1,0 +1,651 @@
+Sakaraha-ECC specification
+==========================
+
+Sakaraha-ECC is the read decoder of a tensor-product BCH code for eight flash
+channels. It takes 1 KB frames from eight 32-bit AXI4-Stream lanes, corrects up
+to six bad rows of up to two bit errors each, and streams corrected rows and a
+status beat on two 128-bit AXI4-Stream ports. It is one flat hardened level,
+``sakaraha_ecc``, in ASAP7 at 1.475 GHz (678 ps) at the slow corner, with 19
+SRAM macros. Configuration, counters and memory BIST are on APB, on a clock of
+its own.
+
+The code, the decoding algorithm and the row solver are defined in
+"Sakaraha-ECC code and decoding". What is seen at the ports and registers is in
+"Sakaraha-ECC interface". This document gives the units, their pipelines and
+their interfaces, the clocks and resets, the power intent, test and the
+floorplan.
+
+Frame and code
+--------------
+
+A frame is 68 rows of 128 bits, sent on a lane as 272 beats of 32 bits. Beat
+``b`` of row ``r`` carries bits ``32b+31:32b`` of the row, so beat 0 carries
+bits 31:0. The frame holds 1,024 payload bytes, 40 metadata bytes and 192
+parity bits. Rows 0 to 55 carry data in all 128 bits. Rows 56 to 67 carry data
+in bits 111:0 and parity in bits 127:112.
+
+The constants below are shared by the reference model, the testbench and the
+RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - inner field
+     - GF(2^8), ``x^8 + x^4 + x^3 + x^2 + 1``, alpha = x
+   * - row syndrome
+     - S1 = sum of r_i alpha^i, S3 = sum of r_i alpha^(3i), i = 0 to 127
+   * - row syndrome as a symbol
+     - 16 bits, S1 in bits 7:0 and S3 in bits 15:8, read in the polynomial basis of the outer field
+   * - outer field
+     - GF(2^16), ``x^16 + x^12 + x^3 + x + 1``, beta = x
+   * - row position
+     - row j (0 to 67) has position 67 - j and locator beta^(67-j)
+   * - outer syndromes
+     - S_k = sum over j of s_j beta^(k(67-j)), k = 1 to 12
+   * - fold
+     - A_k <- A_k beta^k + s_j in arrival order, from A_k = 0
+   * - clean frame
+     - all twelve S_k are zero
+
+A frame is uncorrectable when the key equation gives a register length L above
+six, when the row walk finds a number of bad rows other than L, or when a bad
+row's error syndrome is not a one- or two-bit pattern inside the row. The last
+two are known only during the walk, so the status beat is authoritative and the
+rows of an uncorrectable frame are unspecified.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - function
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 678 ps
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``lane_tvalid``
+     - in
+     - 8
+     - clk
+     - lane n at bit n
+   * - ``lane_tready``
+     - out
+     - 8
+     - clk
+     -
+   * - ``lane_tdata``
+     - in
+     - 256
+     - clk
+     - lane n at bits 32n+31:32n
+   * - ``lane_tlast``
+     - in
+     - 8
+     - clk
+     - last beat of a frame (beat 271)
+   * - ``out_tvalid``
+     - out
+     - 2
+     - clk
+     - port p at bit p
+   * - ``out_tready``
+     - in
+     - 2
+     - clk
+     -
+   * - ``out_tdata``
+     - out
+     - 256
+     - clk
+     - port p at bits 128p+127:128p
+   * - ``out_tlast``
+     - out
+     - 2
+     - clk
+     - marks the status beat
+   * - ``out_tuser``
+     - out
+     - 4
+     - clk
+     - port p at bits 2p+1:2p; bit 0 marks row 0, bit 1 the status beat
+   * - ``out_tid``
+     - out
+     - 6
+     - clk
+     - port p at bits 3p+2:3p, the lane number (0 to 7)
+   * - ``apb_pclk``
+     - in
+     - 1
+     -
+     - APB clock, 4 ns, asynchronous to ``clk``
+   * - ``apb_presetn``
+     - in
+     - 1
+     - async
+     - APB reset, active low
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - 1
+     - apb_pclk
+     -
+   * - ``apb_paddr``
+     - in
+     - 12
+     - apb_pclk
+     - byte address, bits 1:0 ignored
+   * - ``apb_pwdata``, ``apb_prdata``
+     - in, out
+     - 32
+     - apb_pclk
+     -
+   * - ``apb_pready``, ``apb_pslverr``
+     - out
+     - 1
+     - apb_pclk
+     -
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1
+     -
+     - both 0 in functional mode, both 1 in scan shift
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 16
+     -
+     - scan chains; ``scan_out`` is tied low in the RTL and driven by the stitched chains
+
+Port 0 serves lanes 0 to 3 and port 1 lanes 4 to 7. A frame leaves its port as
+68 row beats and one status beat (69 beats). Frames of one lane leave in the
+order they arrived, and frames are not interleaved on a port.
+
+Status beat
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 1:0
+     - verdict: 0 clean, 1 corrected, 2 uncorrectable
+   * - 7:4
+     - rows corrected (0 to 6)
+   * - 12:8
+     - bits corrected (0 to 12)
+   * - 18:16
+     - lane
+   * - 47:32
+     - frame sequence number of the lane, from 0 after a core reset, wrapping
+   * - others
+     - zero
+
+For an uncorrectable frame the two counts are unspecified.
+
+Units and hierarchy
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - module
+     - copies
+     - function
+   * - ``g_lane[n].u_lane``
+     - ``ecc_lane``
+     - 8
+     - input stream, framing, row assembly, inner syndrome, fold, three frame slots in its buffer, lane root gate
+   * - ``u_buf_lo``, ``u_buf_hi`` in each lane
+     - ``sram_sp_256x64``
+     - 2 a lane
+     - one 256 x 128 store; bits 63:0 and 127:64
+   * - ``u_queue``
+     - ``ecc_syndrome_queue``
+     - 1
+     - round-robin lane arbiter, 64-entry FIFO of 192-bit vectors, 64 x 5 tag array
+   * - ``u_mem0`` to ``u_mem2`` in the queue
+     - ``sram_2p_64x64``
+     - 3
+     - syndromes S1 to S4, S5 to S8, S9 to S12
+   * - ``g_dec[d].u_decoder``
+     - ``ecc_outer_decoder``
+     - ``NUM_DECODERS``
+     - key equation (riBM, 19 processing elements), row walk, Forney values
+   * - ``u_solver`` in each decoder
+     - ``ecc_row_solver``
+     - 1 a decoder
+     - closed-form double-error row solver
+   * - ``g_port[p].u_gather``
+     - ``ecc_port_gather``
+     - 2
+     - per-slot correction tables, lane select, buffer reads, correction, status
+   * - ``g_port[p].u_out``
+     - ``ecc_out_port``
+     - 2
+     - output register, skid buffer, AXI4-Stream master
+   * - ``u_apb``
+     - ``ecc_apb``
+     - 1
+     - APB slave, configuration, counters, BIST control, crossings
+   * - ``u_mbist``
+     - ``ecc_mbist``
+     - 1
+     - March C- over all 19 macros
+   * - ``u_core_reset``, ``u_apb_reset``
+     - ``reset_sync``
+     - 2
+     - reset synchronizers
+   * - ``u_root_gate`` in each unit
+     - ``clock_gate``
+     - 14 (two decoders)
+     - root clock gate
+
+``NUM_DECODERS`` is a parameter of the top, with a range of 1 to 3, set to 2.
+The wrappers ``sram_sp_256x64`` (``fakeram_256x64``), ``sram_2p_64x64``
+(``fakeregfile_64x64``), ``clock_gate`` (``ICGx1_ASAP7_75t_R``), ``sync_2ff`` and
+``reset_sync`` hold every macro, clock gate and synchronizer. Each macro
+instance inside a wrapper is named ``u_ram``.
+
+Every register except the reset synchronizers' first two stages has a
+synchronous reset or none, because the kit's scan flops have no asynchronous
+reset. Registers are written with an enable wherever they hold their value, so
+that synthesis can put them behind fine clock gates.
+
+Internal interfaces
+-------------------
+
+All internal signals below are on ``clk``. ``rst`` is the core reset from
+``u_core_reset``, active high and synchronous (see Resets).
+
+Lane to queue
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - dir (lane)
+     - width
+     - function
+   * - ``syn_valid``
+     - out
+     - 1
+     - a vector waits for its grant; held until ``syn_grant``
+   * - ``syn_grant``
+     - in
+     - 1
+     - the queue takes the vector in this cycle
+   * - ``syn_vector``
+     - out
+     - 192
+     - S_k at bits 16k-1:16k-16
+   * - ``syn_slot``
+     - out
+     - 2
+     - the frame's slot
+
+The lane holds ``lane_tready`` low from the end of a frame whose vector is not
+granted until the grant, so that the next frame's row 0 never folds into a
+vector that is still waiting.
+
+Queue to decoder
+~~~~~~~~~~~~~~~~
+
+One port for each decoder. The queue offers its oldest entry to the lowest
+numbered decoder whose ``dec_ready`` is high, and pops at most one entry a
+cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - dir (queue)
+     - width
+     - function
+   * - ``dec_valid[d]``
+     - out
+     - 1
+     -
+   * - ``dec_ready[d]``
+     - in
+     - 1
+     - the decoder can start a key equation; low while disabled
+   * - ``dec_vector[d]``
+     - out
+     - 192
+     - as ``syn_vector``
+   * - ``dec_lane[d]``, ``dec_slot[d]``
+     - out
+     - 3, 2
+     - the frame's tag
+
+Decoder verdicts
+~~~~~~~~~~~~~~~~
+
+A decoder issues one verdict for each row of a frame, rows 0 to 67 in order,
+after its row solver. Every gather takes every decoder's verdict in every cycle
+(there is no back pressure), keeping those whose lane is one of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - width
+     - function
+   * - ``vd_valid``
+     - 1
+     -
+   * - ``vd_lane``, ``vd_slot``
+     - 3, 2
+     - the frame's tag
+   * - ``vd_row``
+     - 7
+     - 0 to 67
+   * - ``vd_fix``
+     - 1
+     - the row is corrected by this record
+   * - ``vd_two``
+     - 1
+     - two bits, else one
+   * - ``vd_pos0``, ``vd_pos1``
+     - 7, 7
+     - bit positions in the row (``vd_pos1`` only with ``vd_two``)
+   * - ``vd_fail``
+     - 1
+     - the frame is uncorrectable; may rise on any row, final on row 67
+   * - ``vd_last``
+     - 1
+     - row 67
+
+Lane to gather
+~~~~~~~~~~~~~~
+
+A lane keeps its completed frames in arrival order. The oldest one is its head.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - dir (lane)
+     - width
+     - function
+   * - ``head_valid``
+     - out
+     - 1
+     - a complete frame waits to leave
+   * - ``head_slot``
+     - out
+     - 2
+     -
+   * - ``head_clean``
+     - out
+     - 1
+     - all outer syndromes were zero; no verdict will come
+   * - ``head_seq``
+     - out
+     - 16
+     - the frame's sequence number
+   * - ``head_done``
+     - in
+     - 1
+     - the status beat has left; the slot is free from the next cycle
+   * - ``rd_req``
+     - in
+     - 1
+     - read a row of the head frame
+   * - ``rd_row``
+     - in
+     - 7
+     -
+   * - ``rd_gnt``
+     - out
+     - 1
+     - the read is taken in this cycle; low when a row write takes the buffer
+   * - ``rd_data_valid``
+     - out
+     - 1
+     - two cycles after a granted read
+   * - ``rd_data``
+     - out
+     - 128
+     - registered read data
+
+A row write has priority over a read in the same cycle, and the read waits.
+
+Gather to output port
+~~~~~~~~~~~~~~~~~~~~~
+
+A valid and ready stream of 128 data bits, ``last``, ``user`` (2 bits) and
+``id`` (3 bits), with the meaning of the port's signals. The output port has a
+register and a two-entry skid buffer, so ``ready`` toward the gather is
+registered.
+
+Counters and configuration
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each lane gives one-cycle pulses ``frame_received`` (a complete frame was
+taken) and ``framing_error`` (a frame was dropped). Each gather gives pulses
+``frame_clean``, ``frame_corrected`` and ``frame_uncorrectable`` with
+``rows_corrected`` (4 bits) and ``bits_corrected`` (5 bits) on the status
+beat's handshake. ``u_apb`` counts these in the core domain.
+
+``u_apb`` gives the core ``lane_enable`` (8 bits), ``decoder_enable``
+(``NUM_DECODERS`` bits) and ``config_valid``, which is low after a core reset
+until the configuration has been fetched from the APB registers. A lane takes
+a change of ``lane_enable`` only between frames. A decoder takes a change of
+``decoder_enable`` only while idle.
+
+Each lane, the queue, each decoder and each gather give ``idle``. The core is
+quiet when every lane is disabled and between frames, every slot and the queue
+are empty, and every decoder and port is idle. ``bist_active`` from
+``u_mbist`` holds every ``lane_tready`` and ``out_tvalid`` low and gives the
+macros' test ports to the BIST.
+
+Macro wrappers
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - wrapper
+     - functional ports
+     - test ports
+   * - ``sram_sp_256x64``
+     - ``clk``, ``ce``, ``we``, ``addr[7:0]``, ``wdata[63:0]``, ``rdata[63:0]``
+     - ``bist_sel``, ``bist_ce``, ``bist_we``, ``bist_addr[7:0]``, ``bist_data``, ``bist_check``, ``bist_expect``, ``bist_clear``, ``bist_fail``
+   * - ``sram_2p_64x64``
+     - ``clk``, ``wen``, ``waddr[5:0]``, ``wdata[63:0]``, ``ren``, ``raddr[5:0]``, ``rdata[63:0]``
+     - ``bist_sel``, ``bist_wen``, ``bist_ren``, ``bist_addr[5:0]``, ``bist_data``, ``bist_check``, ``bist_expect``, ``bist_clear``, ``bist_fail``
+
+With ``bist_sel`` high the macro takes the test ports. The BIST writes solid
+words (``bist_data`` on all 64 bits). Each wrapper compares its read data with
+``bist_expect`` on all 64 bits in a cycle where ``bist_check`` is high (one
+cycle after the read), and keeps a sticky ``bist_fail`` flop, which
+``bist_clear`` clears. Only that one bit a macro goes back to ``u_mbist``, so
+no read data crosses the die. The test inputs are broadcast from ``u_mbist``.
+
+``rdata`` comes straight from the macro one cycle after a read, and must be
+registered before any logic, because the macros' clock-to-output is 218 ps
+(240 ps with its derate). ``ce``, ``wen`` and ``ren`` are high only on a cycle
+that reads or writes. The write mask of ``fakeregfile_64x64`` is all ones, and
+its two clocks are the same gated clock. Our own simulation models of both
+macros are in ``tb/models``, because the kit's ``fakeram`` model ORs writes
+and its ``fakeregfile`` model has the wrong ports.
+
+Pipelines
+---------
+
+Lane
+~~~~
+
+- Beats are registered at the input. A beat counter gives row and beat.
+- The inner syndrome is computed 32 bits a beat and accumulated over the four
+  beats of a row.
+- A complete row is written into the buffer at address ``68 * slot + row``,
+  bits 63:0 into ``u_buf_lo`` and 127:64 into ``u_buf_hi``.
+- The row syndrome is folded into the twelve accumulators, one row a step.
+- After row 67 the clean test decides. A clean frame goes to the lane's frame
+  order as clean. An errored frame raises ``syn_valid`` and goes to the frame
+  order as errored.
+- A slot is taken at a frame's first beat and freed by ``head_done``, or when
+  the frame is dropped. ``lane_tready`` is low when no slot is free.
+
+Framing
+~~~~~~~
+
+A lane counts beats from the first beat after a core reset and after the end
+of each frame.
+
+- ``lane_tlast`` on beat 271 ends a good frame.
+- ``lane_tlast`` on an earlier beat ends a short frame. It is dropped and
+  counted as a framing error, and the next beat starts a new frame. After a
+  core reset, the rest of a frame cut by the reset ends early in this way.
+- Beat 271 without ``lane_tlast`` starts a long frame. It is dropped and counted
+  as a framing error, and the lane discards beats up to and including the next
+  ``lane_tlast``.
+
+Queue
+~~~~~
+
+The arbiter grants one lane a cycle in round-robin order and writes the vector
+into the three macros at the write pointer, and the lane and slot into the tag
+array. The read side reads the oldest entry when a decoder is ready, registers
+the macros' output and offers it. Write and read take three cycles together.
+At most 24 frames can wait, so the 64 entries never fill and the queue has no
+back pressure.
+
+Decoder
+~~~~~~~
+
+The key equation runs the reformulated inversionless Berlekamp-Massey algorithm
+with 19 processing elements, one iteration a cycle, for 12 cycles. The
+discrepancy and gamma registers are duplicated for groups of processing
+elements to cut their fan-out. The result is handed to the row walk, which
+evaluates the locator, its odd part and the evaluator for one row a cycle in
+rows 0 to 67, computes the Forney value of a bad row through a pipelined
+GF(2^16) inversion, and passes it to the row solver. The key equation of the
+next frame runs while the walk of the current one proceeds, so a decoder clears
+one errored frame every 68 cycles.
+
+Row solver
+~~~~~~~~~~
+
+The row solver turns a row error syndrome (S1, S3) into at most two bit
+positions by the closed-form solution of the double-error quadratic ("Fault
+Tolerant, Low Voltage SRAM Design", section 3.3.2), with no search. It is
+pipelined over five cycles and takes one row a cycle.
+
+Gather and output port
+~~~~~~~~~~~~~~~~~~~~~~
+
+A gather chooses among its four lanes in round-robin order a lane whose head
+frame is clean, or whose row 0 verdict is in. It then streams that frame's rows
+in order. It requests row j only once row j's verdict is in the slot's table (a
+clean frame needs none), applies the correction to the read data, and closes
+the frame with the status beat once row 67's verdict is in. It then raises
+``head_done`` and clears the slot's table.
+
+Rates and latency
+-----------------
+
+Channel rate is 20 bits a cycle on each lane, so a lane delivers a frame every
+435 cycles and the eight lanes one every 54.4 cycles. A lane accepts at most 32
+bits a cycle (a frame every 272 cycles). A decoder clears an errored frame
+every 68 cycles. A port sends 69 beats a frame, and a read from a lane that is
+receiving at full rate waits one cycle in four, so a port drains a frame in
+about 92 cycles at worst and the block delivers a frame every 46 cycles or
+better, with every frame in error.
+
+The latency from a frame's last beat in to its first row out, with no other
+traffic and row 0 in error, is budgeted at 34 of the 40 cycles allowed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - cycles
+   * - input register, last row syndrome, fold, clean test
+     - 4
+   * - queue write and read
+     - 3
+   * - decoder load and 12 key-equation iterations
+     - 13
+   * - row 0 locator evaluation and Forney value
+     - 6
+   * - row solver
+     - 5
+   * - verdict into the table, buffer read, correction, output register
+     - 3
+
+A pipeline stage added later to meet timing is charged against the six spare
+cycles.
+
+Clocks, resets and modes
+------------------------
+
+- ``clk`` is the core clock (678 ps). ``apb_pclk`` is 250 MHz and asynchronous
+  to it. Modes are ``func`` and ``shift``. In ``shift`` both clocks run at
+  100 MHz with ``scan_en`` and ``test_mode`` high.
+- ``rst_n`` and ``apb_presetn`` are asserted asynchronously into a
+  ``reset_sync`` of their own domain. Its first two flops have an asynchronous
+  clear and are the only non-scan flops. They are followed by two flops with no
+  asynchronous clear, and only the last flop's output is used. Both edges of
+  the reset are therefore synchronous to the domain, so that a handshake output
+  never changes at an arbitrary time and a closed clock gate never passes a
+  short pulse. In test mode the output is held inactive.
+- ``lane_tready`` and ``out_tvalid`` are gated by the synchronized core reset,
+  and ``apb_pready`` by the synchronized APB reset, so no handshake completes
+  while its domain is in reset.
+- A core reset alone drops every frame in flight and clears the counters. A
+  port in the middle of a frame ends it there, and the receiver drops a frame
+  that never received its status beat. APB accesses that need the core during
+  its reset complete with ``apb_pslverr``. After the reset the core fetches the
+  configuration from the APB registers before it raises ``lane_tready``.
+- An APB reset alone returns the configuration to its defaults, which enable
+  every lane and decoder, so traffic continues. It aborts a running BIST.
+- Crossings use ``sync_2ff`` with a request and acknowledge handshake. Counters
+  are read through a snapshot that is held stable while the APB side samples
+  it. Each crossing is bounded by ``set_max_delay -ignore_clock_latency`` with a
+  hold false path. There is no multicycle path inside a clock.
+
+Power
+-----
+
+- Root clock gates (the first level) are per lane, per decoder, per port (gather
+  and output port), for the queue and for the BIST, each at the clock entry of
+  its region, fed by an ungated trunk. Every root gate's enable is ORed with the
+  synchronized reset of its domain, so the synchronous resets always act.
+- A lane's gate opens on ``lane_tvalid``, a frame in its buffer, a vector that
+  waits, or reset. Its wake logic runs on the ungated clock. The lane raises
+  ``lane_tready`` only from a register that shows the gate already open, so the
+  first beat is never lost.
+- Fine clock gates (the second level) are inferred by synthesis on register
+  enables. At least 90% of flops are behind a clock gate.
+- A macro's chip enable is high only on a cycle that reads or writes it.
+- Clock gates pass the clock when ``scan_en`` is high.
+
+Test
+----
+
+- Scan flops (``SDFHx1``, QN only) are swapped in after the floorplan and
+  stitched by location after global placement into 16 chains (``scan_in[15:0]``
+  to ``scan_out[15:0]``), balanced within 10%. Chains do not cross clock
+  domains, and no chain ends on a synchronizer's first stage.
+- BIST is started and read over APB. A start is accepted only when the core is
+  quiet, otherwise the access ends with ``apb_pslverr``. During BIST
+  ``lane_tready`` and ``out_tvalid`` stay low whatever the configuration says,
+  and a core or APB reset aborts it. It runs March C- on all 19 macros at once
+  and reports a pass bit for each macro.
