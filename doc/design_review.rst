@@ -1,0 +1,88 @@
+Sakaraha-ECC design review
+==========================
+
+The plan was reviewed against the requirements before design work, by working
+concrete cases through it, and again later for the cases S1 to S4. Each row
+gives the failing case, its severity, the fix now in the specification, and the
+test or run that covers it. Run names are those of the top-level testbench
+("Sakaraha-ECC verification") and of the flow's records in runs/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Parity in two rows reaches only two of the twelve outer symbols, because a row enters the outer code through its 16-bit syndrome alone. A frame with only row 0 bit 0 set has no valid parity.
+     - high
+     - Parity in bits 127:112 of rows 56 to 67, which gives full rank.
+     - model self-test (every encoded frame has twelve zero outer syndromes); every bench run encodes its frames the same way
+   * - R2
+     - With row 0 clean and row 5 bad, releasing rows as the walk passes them lets row 5 leave before its correction comes from the row solver.
+     - high
+     - One verdict per row in row order after the row solver, and the gather releases row j only once row j's verdict is in.
+     - bench run ``test=directed`` (single bad row 5, six bad rows at 62 to 67), data and latency checked
+   * - R3
+     - A three-bit row error, or seven bad rows, is found only as the walk reaches the row, after earlier rows have left.
+     - medium
+     - The status beat is authoritative, and the rows of an uncorrectable frame are unspecified.
+     - bench run ``test=directed`` (seven bad rows, three-bit error, two-bit pattern outside the row)
+   * - R4
+     - Eight lanes finishing together overwrite vectors that wait for the queue, and the 192-bit entry leaves no room for tags.
+     - medium
+     - A lane holds ``lane_tready`` low while its vector waits for a grant, and tags sit in a 64 x 5 flop array.
+     - bench run ``test=saturate`` (lanes aligned, every frame in error, every frame checked)
+   * - R5
+     - A core reset in mid-frame misframes the rest of the frame, a synchronously reset ``lane_tready`` still completes a handshake on the reset edge, and the core's configuration falls back to defaults.
+     - high
+     - Framing by ``lane_tlast``, handshake outputs gated by the synchronized reset, configuration fetched after a core reset, ``out_tuser`` marking row 0, root gates forced open in reset.
+     - bench runs ``test=core_reset`` and ``test=apb_reset`` with an assertion that no handshake completes in reset
+   * - R6
+     - BIST started while frames are held rewrites the buffers, and an APB reset during BIST re-enables traffic.
+     - high
+     - A start is accepted only when the core is quiet, handshakes stay low during BIST, and either reset aborts it.
+     - bench run ``test=bist``; BIST in the final netlist's simulation
+   * - R7
+     - The north band cannot hold two decoders, the queue and the correction tables.
+     - high
+     - Queue, its macros and the gathers move into the lane band.
+     - placement run's region densities and global-route overflow (runs/)
+   * - R8
+     - A registered wake opens an idle lane's gate after its first beat is taken, and a gate enable without reset can stay shut through reset.
+     - high
+     - Reset ORed into every root-gate enable, and ``lane_tready`` raised only once the gate is open.
+     - bench run ``test=latency`` (first beat on the cycle ``lane_tvalid`` rises on an idle lane); four-state reset simulation; gate-level runs from random starts
+   * - R9
+     - Static IR fails when each bump is fed at one point.
+     - medium
+     - Bumps fed as pad footprints on wide M8 and M9 straps, and the drop estimated before the grid is built.
+     - sign-off IR check with those sources
+   * - R10
+     - A Horner fold in arrival order reverses the row index, so a bad row 0 is named as row 67.
+     - low
+     - Row j has position 67 - j, shared by the fold and the row walk.
+     - model self-test; bench run ``test=directed`` (single bad row 0 and single bad row 67)
+   * - S1
+     - The framing rule of the plan discards a good frame after a short frame and the first frame after every core reset, with no status beat to report it.
+     - high
+     - A short frame is dropped and the next beat starts a new frame. After a core reset beats are counted from the first one. Only a long frame discards to the next ``lane_tlast``.
+     - bench run ``test=framing``
+   * - S2
+     - An asynchronously asserted reset drops ``lane_tready``, ``out_tvalid`` and ``apb_pready`` at an arbitrary time into neighbours that keep running, and can cut a pulse from a closed clock gate.
+     - high
+     - ``reset_sync`` is followed by two flops with no asynchronous clear, and only their output gates ports, resets registers and opens root gates.
+     - bench runs ``test=core_reset`` and ``test=apb_reset``; crossing check in sign-off
+   * - S3
+     - Power via stacks through M7 can sit inside the stripes reserved for the host-data bus and block whole tracks.
+     - medium
+     - Strap pitch aligned with the M7 stripes and via stacks only between them; the reservation check counts power shapes and vias.
+     - floorplan check script (runs/)
+   * - S4
+     - Twelve bad rows can give S1 = 1 and S2 to S12 = 0. The locator is then 1 with register length 1, the walk finds no root, and a test against the locator's degree reports a corrected frame with no rows.
+     - high
+     - The root count is compared with the register length L from the key equation's control counter, not with the locator's degree.
+     - model self-test; bench run ``test=directed`` (that syndrome vector)
