@@ -40,7 +40,9 @@ APB accesses take two cycles (setup and access) unless noted. ``apb_pready`` is
 high in the access cycle, except for the snapshot and BIST start, which wait for
 the core. Addresses are byte addresses, and bits 1:0 are ignored. An access to
 an address that is not in the table, or a write to a read-only register, ends
-with ``apb_pslverr`` high, reads 0 and changes nothing.
+with ``apb_pslverr`` high, reads 0 and changes nothing. A read of a write-only
+register (``SNAPSHOT``, ``BIST_CTRL``) returns 0 without an error, and a write
+to ``BIST_CTRL`` with bit 0 clear completes at once without an error.
 
 .. list-table::
    :header-rows: 1
@@ -119,8 +121,14 @@ with ``apb_pslverr`` high, reads 0 and changes nothing.
 Counters are 32 bits and wrap. They count in the core domain and are cleared by
 a core reset. Counter registers read the snapshot, which a write to
 ``SNAPSHOT`` renews. That write completes once the core has copied every
-counter in one cycle, a few ``apb_pclk`` cycles later. The snapshot is cleared
-by an APB reset.
+counter in one cycle, a few ``apb_pclk`` cycles later. After an APB reset the
+counter registers read 0 until the next ``SNAPSHOT`` write. A core reset
+leaves the snapshot as it was.
+
+``STATUS`` bit 0 follows the core reset through a synchronizer and a
+handshake, so it stays set for up to four ``apb_pclk`` cycles after the core
+reset has ended. A ``SNAPSHOT`` or ``BIST_CTRL`` write in that window still
+ends with ``apb_pslverr``.
 
 Configuration
 ~~~~~~~~~~~~~
@@ -139,8 +147,9 @@ every lane disabled and between frames, every slot and the queue empty, and
 every decoder and port idle. Otherwise the write ends with ``apb_pslverr`` and
 nothing starts. The write waits for the core's answer. During BIST
 ``lane_tready`` and ``out_tvalid`` stay low. BIST runs March C- on all 19
-macros and then sets ``STATUS`` bit 3 and ``BIST_RESULT``. A core reset or an
-APB reset aborts it, and the results then read 0.
+macros (2,564 core cycles) and then sets ``STATUS`` bit 3 and
+``BIST_RESULT``. A core reset or an APB reset aborts it, and the results then
+read 0. An abort also clears the done and pass bits of a finished BIST.
 
 Requests that meet
 ------------------

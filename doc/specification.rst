@@ -55,6 +55,12 @@ row's error syndrome is not a one- or two-bit pattern inside the row. The last
 two are known only during the walk, so the status beat is authoritative and the
 rows of an uncorrectable frame are unspecified.
 
+The inner code has a minimum distance of five, so a row with three bit errors
+can carry the syndrome of a two-bit pattern inside the row. The model found this
+for about one three-bit pattern in eight (493 of 4,000 random patterns in its
+self-test). Such a frame is reported as corrected with wrong data, and no rule
+of the decoder can detect it.
+
 Ports
 -----
 
@@ -476,6 +482,9 @@ words (``bist_data`` on all 64 bits). Each wrapper compares its read data with
 cycle after the read), and keeps a sticky ``bist_fail`` flop, which
 ``bist_clear`` clears. Only that one bit a macro goes back to ``u_mbist``, so
 no read data crosses the die. The test inputs are broadcast from ``u_mbist``.
+The compare is the one place where logic follows a macro's read data without a
+register. It is a 64-bit equality test into one flop, and synthesis estimated
+54 ps of slack for it on the two-port macro.
 
 ``rdata`` comes straight from the macro one cycle after a read, and must be
 registered before any logic, because the macros' clock-to-output is 218 ps
