@@ -1,0 +1,551 @@
+`timescale 1ns/1ps
+
+module ecc_apb_tb;
+
+  localparam int NUM_DECODERS = 2;
+
+  // CLOCKS AND RESETS
+  logic apb_pclk = 1'b0;
+  logic clk = 1'b0;
+  logic apb_presetn = 1'b0;
+  logic rst_n = 1'b0;
+  logic apb_rst;
+  logic rst;
+
+  always #2.0 apb_pclk = ~apb_pclk;
+  always #0.339 clk = ~clk;
+
+  reset_sync u_apb_reset (
+    .clk         (apb_pclk),
+    .rst_n_async (apb_presetn),
+    .test_mode   (1'b0),
+    .rst         (apb_rst)
+  );
+
+  reset_sync u_core_reset (
+    .clk         (clk),
+    .rst_n_async (rst_n),
+    .test_mode   (1'b0),
+    .rst         (rst)
+  );
+
+  // DUT
+  logic                    psel = 1'b0;
+  logic                    penable = 1'b0;
+  logic                    pwrite = 1'b0;
+  logic [11:0]             paddr = '0;
+  logic [31:0]             pwdata = '0;
+  logic [31:0]             prdata;
+  logic                    pready;
+  logic                    pslverr;
+  logic [7:0]              lane_enable;
+  logic [NUM_DECODERS-1:0] decoder_enable;
+  logic                    config_valid;
+  logic [7:0]              frame_received = '0;
+  logic [7:0]              framing_error = '0;
+  logic [1:0]              frame_clean = '0;
+  logic [1:0]              frame_corrected = '0;
+  logic [1:0]              frame_uncorrectable = '0;
+  logic [7:0]              rows_corrected = '0;
+  logic [9:0]              bits_corrected = '0;
+  logic                    core_quiet = 1'b0;
+  logic                    bist_start;
+  logic                    bist_abort;
+  logic                    bist_busy = 1'b0;
+  logic                    bist_done = 1'b0;
+  logic [18:0]             bist_pass = '0;
+
+  ecc_apb #(.NUM_DECODERS(NUM_DECODERS)) dut (
+    .apb_pclk            (apb_pclk),
+    .apb_rst             (apb_rst),
+    .apb_psel            (psel),
+    .apb_penable         (penable),
+    .apb_pwrite          (pwrite),
+    .apb_paddr           (paddr),
+    .apb_pwdata          (pwdata),
+    .apb_prdata          (prdata),
+    .apb_pready          (pready),
+    .apb_pslverr         (pslverr),
+    .clk                 (clk),
+    .rst                 (rst),
+    .scan_en             (1'b0),
+    .lane_enable         (lane_enable),
+    .decoder_enable      (decoder_enable),
+    .config_valid        (config_valid),
+    .frame_received      (frame_received),
+    .framing_error       (framing_error),
+    .frame_clean         (frame_clean),
+    .frame_corrected     (frame_corrected),
+    .frame_uncorrectable (frame_uncorrectable),
+    .rows_corrected      (rows_corrected),
+    .bits_corrected      (bits_corrected),
+    .core_quiet          (core_quiet),
+    .bist_start          (bist_start),
+    .bist_abort          (bist_abort),
+    .bist_busy           (bist_busy),
+    .bist_done           (bist_done),
+    .bist_pass           (bist_pass)
+  );
+
+  // CHECKS
+  int errors = 0;
+
+  task automatic expect_equal(input string what, input logic [31:0] seen, input logic [31:0] wanted);
+    if (seen !== wanted) begin
+      errors++;
+      $display("MISMATCH %s: 0x%08h, expected 0x%08h", what, seen, wanted);
+    end
+  endtask
+
+  // Signals change on the falling edges, so what is seen there holds at the
+  // next rising edge.
+  task automatic apb_access(input logic write, input logic [11:0] address, input logic [31:0] data,
+                            output logic [31:0] read_data, output logic error);
+    int waited;
+    @(negedge apb_pclk);
+    psel = 1'b1;
+    penable = 1'b0;
+    pwrite = write;
+    paddr = address;
+    pwdata = data;
+    @(negedge apb_pclk);
+    penable = 1'b1;
+    waited = 0;
+    while (!pready) begin
+      @(negedge apb_pclk);
+      waited++;
+      if (waited > 200) begin
+        $display("BENCH FAIL access to 0x%03h never completed", address);
+        $finish;
+      end
+    end
+    read_data = prdata;
+    error = pslverr;
+    @(negedge apb_pclk);
+    psel = 1'b0;
+    penable = 1'b0;
+  endtask
+
+  task automatic apb_read(input logic [11:0] address, output logic [31:0] value, output logic error);
+    apb_access(1'b0, address, 32'd0, value, error);
+  endtask
+
+  task automatic apb_write(input logic [11:0] address, input logic [31:0] value, output logic error);
+    logic [31:0] unused;
+    apb_access(1'b1, address, value, unused, error);
+  endtask
+
+  task automatic read_expect(input logic [11:0] address, input logic [31:0] wanted, input logic wanted_error);
+    logic [31:0] value;
+    logic error;
+    apb_read(address, value, error);
+    expect_equal($sformatf("read 0x%03h", address), value, wanted);
+    expect_equal($sformatf("read 0x%03h pslverr", address), 32'(error), 32'(wanted_error));
+  endtask
+
+  task automatic write_expect(input logic [11:0] address, input logic [31:0] value, input logic wanted_error);
+    logic error;
+    apb_write(address, value, error);
+    expect_equal($sformatf("write 0x%03h pslverr", address), 32'(error), 32'(wanted_error));
+  endtask
+
+  task automatic core_cycles(input int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic wait_config_valid();
+    int waited = 0;
+    while (!config_valid) begin
+      @(negedge clk);
+      waited++;
+      if (waited > 500) begin
+        $display("BENCH FAIL config_valid never rose");
+        $finish;
+      end
+    end
+  endtask
+
+  task automatic wait_core_out_of_reset();
+    logic [31:0] status;
+    logic error;
+    int polls = 0;
+    status = 32'd1;
+    while (status[0]) begin
+      apb_read(12'h008, status, error);
+      polls++;
+      if (polls > 20) begin
+        $display("BENCH FAIL STATUS bit 0 never cleared");
+        $finish;
+      end
+    end
+  endtask
+
+  // Event pulses in the core domain
+  task automatic pulse_events(input logic [7:0] received, input logic [7:0] dropped,
+                              input logic [1:0] clean, input logic [1:0] corrected, input logic [1:0] failed,
+                              input logic [7:0] rows, input logic [9:0] bits);
+    @(negedge clk);
+    frame_received = received;
+    framing_error = dropped;
+    frame_clean = clean;
+    frame_corrected = corrected;
+    frame_uncorrectable = failed;
+    rows_corrected = rows;
+    bits_corrected = bits;
+    @(negedge clk);
+    frame_received = '0;
+    framing_error = '0;
+    frame_clean = '0;
+    frame_corrected = '0;
+    frame_uncorrectable = '0;
+    rows_corrected = '0;
+    bits_corrected = '0;
+  endtask
+
+  // No handshake completes while its domain is in reset
+  always @(posedge apb_pclk) begin
+    if (apb_rst === 1'b1 && pready !== 1'b0) begin
+      errors++;
+      $display("MISMATCH apb_pready high in APB reset");
+    end
+  end
+
+  // bist_start is a single-cycle pulse
+  logic start_seen = 1'b0;
+  int   start_count = 0;
+
+  // Outputs are judged once the core reset has acted
+  logic core_reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      core_reset_seen <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    start_seen <= bist_start & core_reset_seen;
+    if (core_reset_seen) begin
+      if (bist_start) begin
+        start_count++;
+      end
+      if (bist_start && start_seen) begin
+        errors++;
+        $display("MISMATCH bist_start longer than one cycle");
+      end
+    end
+  end
+
+  // A core or APB reset aborts the BIST and clears its result
+  always @(posedge clk) begin
+    if (rst || bist_abort) begin
+      bist_busy <= 1'b0;
+      bist_done <= 1'b0;
+      bist_pass <= '0;
+    end
+  end
+
+  // TESTS
+  logic [31:0] value;
+  logic        error;
+
+  initial begin
+    // Power-up, both resets
+    repeat (4) @(negedge apb_pclk);
+    apb_presetn = 1'b1;
+    rst_n = 1'b1;
+    repeat (3) @(negedge apb_pclk);
+    expect_equal("config_valid during fetch", 32'(config_valid), 32'd0);
+    wait_config_valid();
+    expect_equal("lane_enable default", 32'(lane_enable), 32'hff);
+    expect_equal("decoder_enable default", 32'(decoder_enable), 32'h3);
+
+    // Register map
+    $display("register map");
+    read_expect(12'h000, 32'h5345_4343, 1'b0);
+    read_expect(12'h004, 32'h0000_03ff, 1'b0);
+    read_expect(12'h008, 32'h0000_0000, 1'b0);
+    read_expect(12'h00c, 32'h0000_0000, 1'b0);
+    read_expect(12'h010, 32'h0000_0000, 1'b0);
+    read_expect(12'h014, 32'h0000_0000, 1'b0);
+    read_expect(12'h100, 32'h0000_0000, 1'b0);
+    read_expect(12'h150, 32'h0000_0000, 1'b0);
+    read_expect(12'h154, 32'h0000_0000, 1'b1);
+    read_expect(12'h018, 32'h0000_0000, 1'b1);
+    read_expect(12'h0fc, 32'h0000_0000, 1'b1);
+    read_expect(12'h200, 32'h0000_0000, 1'b1);
+    read_expect(12'hffc, 32'h0000_0000, 1'b1);
+    read_expect(12'h007, 32'h0000_03ff, 1'b0);
+    write_expect(12'h000, 32'h1234_5678, 1'b1);
+    write_expect(12'h008, 32'hffff_ffff, 1'b1);
+    write_expect(12'h014, 32'hffff_ffff, 1'b1);
+    write_expect(12'h120, 32'hffff_ffff, 1'b1);
+    write_expect(12'h400, 32'hffff_ffff, 1'b1);
+    write_expect(12'h010, 32'h0000_0000, 1'b0);
+    read_expect(12'h000, 32'h5345_4343, 1'b0);
+    read_expect(12'h004, 32'h0000_03ff, 1'b0);
+
+    // Configuration handshake
+    $display("configuration");
+    write_expect(12'h004, 32'hffff_fc5a, 1'b0);
+    read_expect(12'h004, 32'h0000_005a, 1'b0);
+    core_cycles(40);
+    expect_equal("lane_enable after write", 32'(lane_enable), 32'h5a);
+    expect_equal("decoder_enable after write", 32'(decoder_enable), 32'h0);
+    read_expect(12'h008, 32'h0000_0000, 1'b0);
+    write_expect(12'h004, 32'h0000_0201, 1'b0);
+    write_expect(12'h004, 32'h0000_0102, 1'b0);
+    core_cycles(40);
+    expect_equal("lane_enable after two writes", 32'(lane_enable), 32'h02);
+    expect_equal("decoder_enable after two writes", 32'(decoder_enable), 32'h1);
+    expect_equal("config_valid held", 32'(config_valid), 32'd1);
+
+    // Counters and snapshot
+    $display("counters");
+    pulse_events(8'b1000_0001, 8'b0000_0010, 2'b11, 2'b00, 2'b00, 8'h00, 10'h000);
+    pulse_events(8'b1000_0000, 8'b0000_0000, 2'b01, 2'b11, 2'b10, 8'h63, {5'd12, 5'd7});
+    pulse_events(8'b0000_0000, 8'b0000_0010, 2'b00, 2'b10, 2'b00, 8'h4f, {5'd3, 5'd31});
+    read_expect(12'h100, 32'h0000_0000, 1'b0);
+    write_expect(12'h00c, 32'h0000_0000, 1'b0);
+    read_expect(12'h100, 32'd1, 1'b0);
+    read_expect(12'h104, 32'd0, 1'b0);
+    read_expect(12'h11c, 32'd2, 1'b0);
+    read_expect(12'h124, 32'd2, 1'b0);
+    read_expect(12'h120, 32'd0, 1'b0);
+    read_expect(12'h140, 32'd3, 1'b0);
+    read_expect(12'h144, 32'd3, 1'b0);
+    read_expect(12'h148, 32'd1, 1'b0);
+    read_expect(12'h14c, 32'd3 + 32'd6 + 32'd4, 1'b0);
+    read_expect(12'h150, 32'd7 + 32'd12 + 32'd3, 1'b0);
+
+    // The snapshot holds while the counters move
+    pulse_events(8'hff, 8'hff, 2'b11, 2'b11, 2'b11, 8'h11, {5'd1, 5'd1});
+    read_expect(12'h100, 32'd1, 1'b0);
+    read_expect(12'h140, 32'd3, 1'b0);
+    write_expect(12'h00c, 32'h0000_0000, 1'b0);
+    read_expect(12'h100, 32'd2, 1'b0);
+    read_expect(12'h108, 32'd1, 1'b0);
+    read_expect(12'h140, 32'd5, 1'b0);
+    read_expect(12'h150, 32'd24, 1'b0);
+
+    // Events on every cycle while a snapshot is taken are never lost
+    fork
+      begin
+        for (int i = 0; i < 300; i++) begin
+          pulse_events(8'h01, 8'h00, 2'b00, 2'b00, 2'b00, 8'h00, 10'h000);
+        end
+      end
+      begin
+        core_cycles(100);
+        write_expect(12'h00c, 32'h0000_0000, 1'b0);
+      end
+    join
+    write_expect(12'h00c, 32'h0000_0000, 1'b0);
+    read_expect(12'h100, 32'd302, 1'b0);
+
+    // BIST start
+    $display("bist");
+    core_quiet = 1'b0;
+    write_expect(12'h010, 32'h0000_0001, 1'b1);
+    expect_equal("no start when refused", 32'(start_count), 32'd0);
+    core_quiet = 1'b1;
+    write_expect(12'h010, 32'h0000_0001, 1'b0);
+    expect_equal("one start when accepted", 32'(start_count), 32'd1);
+    bist_busy = 1'b1;
+    core_cycles(20);
+    read_expect(12'h008, 32'h0000_0004, 1'b0);
+    write_expect(12'h010, 32'h0000_0001, 1'b1);
+    expect_equal("no start while busy", 32'(start_count), 32'd1);
+    @(negedge clk);
+    bist_busy = 1'b0;
+    bist_done = 1'b1;
+    bist_pass = 19'h7fff7;
+    core_cycles(20);
+    read_expect(12'h008, 32'h0000_0008, 1'b0);
+    read_expect(12'h014, 32'h0007_fff7, 1'b0);
+    @(negedge clk);
+    bist_done = 1'b0;
+    bist_pass = '0;
+    core_cycles(20);
+    read_expect(12'h014, 32'h0000_0000, 1'b0);
+    @(negedge clk);
+    bist_done = 1'b1;
+    bist_pass = 19'h7ffff;
+    core_cycles(20);
+    read_expect(12'h008, 32'h0000_0018, 1'b0);
+    read_expect(12'h014, 32'h0007_ffff, 1'b0);
+
+    // Core reset alone
+    $display("core reset");
+    write_expect(12'h004, 32'h0000_0133, 1'b0);
+    core_cycles(40);
+    expect_equal("lane_enable before core reset", 32'(lane_enable), 32'h33);
+    @(negedge clk);
+    rst_n = 1'b0;
+    core_cycles(30);
+    expect_equal("config_valid in core reset", 32'(config_valid), 32'd0);
+    read_expect(12'h008, 32'h0000_0003, 1'b0);
+    read_expect(12'h014, 32'h0000_0000, 1'b0);
+    write_expect(12'h00c, 32'h0000_0000, 1'b1);
+    write_expect(12'h010, 32'h0000_0001, 1'b1);
+    read_expect(12'h004, 32'h0000_0133, 1'b0);
+    read_expect(12'h100, 32'd302, 1'b0);
+    expect_equal("no start in core reset", 32'(start_count), 32'd1);
+    @(negedge clk);
+    rst_n = 1'b1;
+    // First access after the core reset ends. STATUS bit 0 stays set until
+    // the APB side has seen the reset, and a SNAPSHOT write fails until then.
+    @(negedge rst);
+    apb_write(12'h00c, 32'h0000_0000, error);
+    $display("first SNAPSHOT write after the core reset: pslverr %0d", error);
+    if (error) begin
+      wait_core_out_of_reset();
+      write_expect(12'h00c, 32'h0000_0000, 1'b0);
+    end
+    read_expect(12'h100, 32'd0, 1'b0);
+    read_expect(12'h140, 32'd0, 1'b0);
+    wait_config_valid();
+    expect_equal("lane_enable fetched after core reset", 32'(lane_enable), 32'h33);
+    expect_equal("decoder_enable fetched after core reset", 32'(decoder_enable), 32'h1);
+    read_expect(12'h008, 32'h0000_0000, 1'b0);
+
+    // A short core reset while a snapshot waits ends it with an error
+    pulse_events(8'h04, 8'h00, 2'b00, 2'b00, 2'b00, 8'h00, 10'h000);
+    fork
+      begin
+        write_expect(12'h00c, 32'h0000_0000, 1'b1);
+      end
+      begin
+        core_cycles(2);
+        rst_n = 1'b0;
+        core_cycles(1);
+        rst_n = 1'b1;
+      end
+    join
+    wait_core_out_of_reset();
+    write_expect(12'h00c, 32'h0000_0000, 1'b0);
+    read_expect(12'h108, 32'd0, 1'b0);
+    wait_config_valid();
+
+    // A short core reset while a BIST start waits ends it with an error, and
+    // the request is not served after the reset
+    core_quiet = 1'b1;
+    fork
+      begin
+        write_expect(12'h010, 32'h0000_0001, 1'b1);
+      end
+      begin
+        core_cycles(2);
+        rst_n = 1'b0;
+        core_cycles(1);
+        rst_n = 1'b1;
+      end
+    join
+    core_cycles(100);
+    expect_equal("no start across a short core reset", 32'(start_count), 32'd1);
+    wait_config_valid();
+    wait_core_out_of_reset();
+
+    // A long core reset while a BIST start waits ends it with an error
+    core_quiet = 1'b0;
+    fork
+      begin
+        write_expect(12'h010, 32'h0000_0001, 1'b1);
+      end
+      begin
+        core_cycles(1);
+        rst_n = 1'b0;
+        core_cycles(40);
+        rst_n = 1'b1;
+      end
+    join
+    wait_config_valid();
+    wait_core_out_of_reset();
+    core_quiet = 1'b1;
+    expect_equal("no start across core reset", 32'(start_count), 32'd1);
+    write_expect(12'h010, 32'h0000_0001, 1'b0);
+    expect_equal("start after core reset", 32'(start_count), 32'd2);
+
+    // APB reset alone
+    $display("apb reset");
+    pulse_events(8'h10, 8'h00, 2'b00, 2'b00, 2'b00, 8'h00, 10'h000);
+    write_expect(12'h00c, 32'h0000_0000, 1'b0);
+    read_expect(12'h110, 32'd1, 1'b0);
+    write_expect(12'h004, 32'h0000_0000, 1'b0);
+    core_cycles(40);
+    expect_equal("lane_enable before apb reset", 32'(lane_enable), 32'h00);
+    @(negedge apb_pclk);
+    apb_presetn = 1'b0;
+    psel = 1'b1;
+    paddr = 12'h000;
+    pwrite = 1'b0;
+    @(negedge apb_pclk);
+    penable = 1'b1;
+    repeat (3) @(negedge apb_pclk);
+    expect_equal("bist_abort in apb reset", 32'(bist_abort), 32'd1);
+    expect_equal("config_valid kept in apb reset", 32'(config_valid), 32'd1);
+    @(negedge apb_pclk);
+    psel = 1'b0;
+    penable = 1'b0;
+    apb_presetn = 1'b1;
+    // First access after the APB reset ends
+    @(negedge apb_rst);
+    read_expect(12'h004, 32'h0000_03ff, 1'b0);
+    read_expect(12'h110, 32'd0, 1'b0);
+    read_expect(12'h014, 32'd0, 1'b0);
+    core_cycles(60);
+    expect_equal("lane_enable default after apb reset", 32'(lane_enable), 32'hff);
+    expect_equal("decoder_enable default after apb reset", 32'(decoder_enable), 32'h3);
+    expect_equal("bist_abort released", 32'(bist_abort), 32'd0);
+    expect_equal("counters kept in apb reset", 32'(dut.count[4]), 32'd1);
+    write_expect(12'h00c, 32'h0000_0000, 1'b0);
+    read_expect(12'h110, 32'd1, 1'b0);
+
+    // APB reset arriving on the setup edge of an access
+    @(negedge apb_pclk);
+    apb_presetn = 1'b0;
+    @(negedge apb_pclk);
+    psel = 1'b1;
+    paddr = 12'h000;
+    pwrite = 1'b0;
+    @(negedge apb_pclk);
+    penable = 1'b1;
+    repeat (3) @(negedge apb_pclk);
+    psel = 1'b0;
+    penable = 1'b0;
+    apb_presetn = 1'b1;
+    @(negedge apb_rst);
+
+    // APB reset while a snapshot waits
+    @(negedge apb_pclk);
+    psel = 1'b1;
+    paddr = 12'h00c;
+    pwrite = 1'b1;
+    @(negedge apb_pclk);
+    penable = 1'b1;
+    @(negedge apb_pclk);
+    apb_presetn = 1'b0;
+    repeat (2) @(negedge apb_pclk);
+    psel = 1'b0;
+    penable = 1'b0;
+    apb_presetn = 1'b1;
+    @(negedge apb_rst);
+    read_expect(12'h110, 32'd0, 1'b0);
+    write_expect(12'h00c, 32'h0000_0000, 1'b0);
+    read_expect(12'h110, 32'd1, 1'b0);
+
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d mismatches", errors);
+    end
+    $finish;
+  end
+
+  initial begin
+    #100000;
+    $display("BENCH FAIL watchdog");
+    $finish;
+  end
+
+endmodule
