@@ -1,0 +1,13 @@
+THREADS ?= 8
+
+SYNTHESIZE = THREADS=$(THREADS) gatesyn tools/synth.tcl
+SYNTH_SUMMARY = grep -E "FLOW-04[0-6]"
+LAYOUT = THREADS=$(THREADS) FLOW_HOOKS=tools/hooks laypnr -exit
+SIMULATE = poppy sim
+EQUIVALENCE = eqcheck --config
+
+SYNTH_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
+	$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_RVT_SS_nldm_2*.lib.gz) \
+	$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_SLVT_SS_nldm_2*.lib.gz)
+
+TOOL_VERSIONS = gatesyn --version; laypnr -version; poppy --version; eqcheck --version
