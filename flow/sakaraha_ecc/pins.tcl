@@ -1,0 +1,51 @@
+proc bus_bits {name low high} {
+    set bits {}
+    for {set bit $low} {$bit <= $high} {incr bit} {
+        lappend bits "$name\[$bit\]"
+    }
+    return $bits
+}
+
+# Lane pins enter the south edge under the lane's own half of its pair's
+# strip, each output port's pins leave the north edge over its half of the
+# die, and the APB, test, clock and reset pins take the west edge.
+proc constrain_pins {strips} {
+    global macro_halo
+    set block [ord::get_db_block]
+    set dbu [$block getDefUnits]
+    set core [$block getCoreArea]
+    set core_left [expr {[$core xMin] / double($dbu)}]
+    set core_right [expr {[$core xMax] / double($dbu)}]
+    set core_bottom [expr {[$core yMin] / double($dbu)}]
+    set core_top [expr {[$core yMax] / double($dbu)}]
+
+    for {set lane 0} {$lane < 8} {incr lane} {
+        lassign [lindex $strips [expr {$lane / 2}]] left right
+        set middle [expr {($left + $right) / 2.0}]
+        if {$lane % 2 == 0} {
+            set range [list [expr {$left + $macro_halo}] $middle]
+        } else {
+            set range [list $middle [expr {$right - $macro_halo}]]
+        }
+        set pins [concat "lane_tvalid\[$lane\]" "lane_tready\[$lane\]" "lane_tlast\[$lane\]" \
+            [bus_bits lane_tdata [expr {32 * $lane}] [expr {32 * $lane + 31}]]]
+        set_io_pin_constraint -pin_names $pins -region [format "bottom:%.3f-%.3f" {*}$range]
+    }
+
+    set middle [expr {($core_left + $core_right) / 2.0}]
+    foreach port {0 1} range [list [list $core_left $middle] [list $middle $core_right]] {
+        set pins [concat "out_tvalid\[$port\]" "out_tready\[$port\]" "out_tlast\[$port\]" \
+            [bus_bits out_tdata [expr {128 * $port}] [expr {128 * $port + 127}]] \
+            [bus_bits out_tuser [expr {2 * $port}] [expr {2 * $port + 1}]] \
+            [bus_bits out_tid [expr {3 * $port}] [expr {3 * $port + 2}]]]
+        set_io_pin_constraint -pin_names $pins -region [format "top:%.3f-%.3f" {*}$range]
+    }
+
+    set west_pins {}
+    foreach port [$block getBTerms] {
+        if {[regexp {^(apb_|scan_|test_mode$|clk$|rst_n$)} [$port getName]]} {
+            lappend west_pins [$port getName]
+        }
+    }
+    set_io_pin_constraint -pin_names $west_pins -region [format "left:%.3f-%.3f" $core_bottom $core_top]
+}

@@ -1,0 +1,77 @@
+set design sakaraha_ecc
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform_dir/lib/NLDM
+set build_dir [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/flow"}]
+set netlist [expr {[info exists ::env(FLOW_NETLIST)] ? $::env(FLOW_NETLIST) : "build/synth/$design.v"}]
+set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
+
+# LIBRARIES
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+    $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+    $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set macro_masters {fakeram_256x64 fakeregfile_64x64}
+set macro_lefs [lmap master $macro_masters { file join $platform_dir lef $master.lef }]
+set macro_libs [lmap master $macro_masters { file join $lib_dir $master.lib }]
+dict set corner_libs slow [concat \
+    [list $lib_dir/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib] \
+    [glob $lib_dir/asap7sc7p5t_{INVBUF,SIMPLE,AO,OA}_{RVT,SLVT}_SS_nldm_{211120,220122}.lib.gz] \
+    $macro_libs]
+dict set corner_libs fast [concat \
+    [list $lib_dir/asap7sc7p5t_SEQ_RVT_FF_nldm_220123.lib] \
+    [glob $lib_dir/asap7sc7p5t_{INVBUF,SIMPLE,AO,OA}_{RVT,SLVT}_FF_nldm_{211120,220122}.lib.gz] \
+    $macro_libs]
+
+# Scan twins of the flops that synthesis uses. Latches, Q-output flops and the
+# larger clock gates stay out of every repair as they did in synthesis.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDFL* DFFHQx4* DFFLQ* DHL* DLL* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*}
+set scan_twin {
+    DFFHQNx1_ASAP7_75t_R SDFHx1_ASAP7_75t_R
+    DFFHQNx2_ASAP7_75t_R SDFHx2_ASAP7_75t_R
+    DFFHQNx3_ASAP7_75t_R SDFHx3_ASAP7_75t_R
+}
+set tap_master TAPCELL_ASAP7_75t_R
+set site asap7sc7p5t
+set filler_masters {}
+foreach flavour {R SL} {
+    foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+        lappend filler_masters ${cell}_ASAP7_75t_$flavour
+    }
+}
+
+# CONSTRAINTS
+set sdc_func constraints/func.sdc
+
+# FLOORPLAN
+set utilization 0.62
+set core_margin 2.16               ;# die edge to core, on the row, site and M4 track grids
+set macro_halo 2.0                 ;# rows cut round each macro
+set macro_pin_grid 0.048           ;# M4 track pitch; macro origins sit on it so that every pin is on a track
+set macro_gap 0.48                 ;# between macros that stand edge to edge, for the wires into pins near a corner
+set queue_channel 15.0             ;# logic channel beside the queue column
+set strip_min 20.0                 ;# lane pair logic strip
+set tap_distance 25.0              ;# the kit's rule is 30 um from a tap
+
+# M7 RESERVATION
+# A third of the M7 tracks of every period of about 192 is kept for the
+# controller's host-data bus. Power vias through M7 sit only in the free two
+# thirds.
+set m7_pitch 0.064
+set m7_period_tracks 192
+
+# PINS
+set pin_hor_layer M4
+set pin_ver_layer M5
+
+# ROUTING
+set min_routing_layer M2
+set max_routing_layer M7
+set min_clock_layer M4
+
+# POWER
+set bump_pitch 50.0                ;# per rail
+set bump_pad 16.0                  ;# pad footprint fed as several points
+
+# PLACEMENT
+set place_density 0.60
+set scan_chains 16
