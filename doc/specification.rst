@@ -651,8 +651,13 @@ Test
 
 - Scan flops (``SDFHx1``, QN only) are swapped in after the floorplan and
   stitched by location after global placement into 16 chains (``scan_in[15:0]``
-  to ``scan_out[15:0]``), balanced within 10%. Chains do not cross clock
-  domains, and no chain ends on a synchronizer's first stage.
+  to ``scan_out[15:0]``). Chains do not cross clock domains, and no chain ends
+  on a synchronizer's first stage.
+- Fifteen chains hold the flops of ``clk``, balanced within 10% (about 1,010
+  flops each). The sixteenth holds the flops of ``apb_pclk`` alone (about 100).
+  Sixteen chains balanced within 10% and no chain across domains cannot both
+  hold with so few APB flops, and the domain rule is the one that matters for
+  shift timing.
 - BIST is started and read over APB. A start is accepted only when the core is
   quiet, otherwise the access ends with ``apb_pslverr``. During BIST
   ``lane_tready`` and ``out_tvalid`` stay low whatever the configuration says,

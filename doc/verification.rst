@@ -1,0 +1,230 @@
+Sakaraha-ECC verification
+=========================
+
+The top-level testbench drives ``sakaraha_ecc`` only at its ports and checks
+everything it sees there against the specification and "Sakaraha-ECC
+interface". It was written from those documents and the code chapter, not from
+the RTL, and it never reaches inside the design.
+
+Structure
+---------
+
+The testbench is ``tb/sakaraha_ecc_tb.sv``, with its code arithmetic in
+``tb/bench_code_pkg.sv``. It has these parts:
+
+- An encoder of its own. It fills rows 0 to 55 and bits 111:0 of rows 56 to 67
+  with random data, folds the row syndromes into S_1 to S_12, solves the 12 x 12
+  system for the parity rows' syndromes and maps each onto bits 127:112. Every
+  frame it builds is checked to have twelve zero syndromes. At start-up it
+  rebuilds the parity of the model's clean frame (frame 0 of
+  ``tests/cases/code_vectors``) and must match it bit for bit.
+- Error injection. Frames with up to six bad rows of one or two bits, made by
+  the testbench, are correctable for certain, so their expected output is the
+  codeword and their status beat (corrected, rows, bits) is known exactly.
+  Frames whose verdict needs a decoder come from ``tests/cases/error_cases.hex``,
+  which ``tests/cases/make_error_cases.py`` writes from the reference model. A
+  verdict depends only on the error pattern, so the testbench applies those
+  patterns to its own random codewords. The model's 16 vector frames in
+  ``tests/cases/code_vectors`` are also sent, with the model's expected rows and
+  status.
+- Eight lane drivers. Each sends a queue of jobs (a frame, or a short or long
+  beat sequence for framing tests) at one of three paces: a beat every cycle,
+  channel rate (20 bits a cycle from a credit of 20 bits a cycle, so five beats
+  in eight cycles) or random. A driver never withdraws ``lane_tvalid`` before
+  its handshake, except when a core reset cuts its frame.
+- A lane monitor applies the framing rules to every handshake (272 beats with
+  ``lane_tlast`` on the last, short frames dropped, long frames discarded up to
+  the next ``lane_tlast``). A good frame gets the lane's next sequence number
+  and goes into the lane's scoreboard queue.
+- A port monitor for each port checks every output beat against the head of the
+  scoreboard queue of the lane named by ``out_tid``.
+- An APB master, an APB domain monitor and shadow counters of every counter
+  register.
+
+Checks
+------
+
+Every run applies these checks all the time.
+
+- Every row beat of a clean or corrected frame equals the codeword row. For an
+  uncorrectable frame only the status beat is compared, because its rows are
+  unspecified.
+- The status beat has the expected verdict, rows, bits, lane and sequence
+  number, and zero in every other bit. For an uncorrectable frame the two
+  counts are not compared.
+- ``out_tuser`` is 01 on row 0, 00 on rows 1 to 67 and 10 on the status beat,
+  which alone has ``out_tlast``. ``out_tid`` names a lane of the port, and is
+  the same for all 69 beats of a frame, so no frames interleave on a port.
+- Frames of one lane leave in arrival order, and no frame leaves that the lane
+  did not take whole.
+- ``out_tvalid`` is not withdrawn before its handshake, and the beat does not
+  change while it waits, except within a core reset.
+- No handshake completes, and ``lane_tready`` and ``out_tvalid`` are low, from
+  the third ``clk`` edge with ``rst_n`` low to the third edge after its release.
+  The reset synchronizer asserts two edges after ``rst_n`` falls and releases
+  four edges after it rises, so the core is in reset for certain over that
+  window. For APB, no transfer completes over the same window of ``apb_pclk``
+  edges.
+- A core reset empties the scoreboard, clears the shadow counters and restarts
+  every lane's sequence numbers at 0.
+- At the end of every run, a write to ``SNAPSHOT`` is followed by reads of
+  every counter, which must equal the shadow counters exactly.
+- Each run has a watchdog on ``clk`` cycles and stops at the fifth error. Its
+  last line is ``BENCH PASS`` only when no check failed.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stimulus
+     - what it checks beyond the common checks
+   * - ``+test=workload``
+     - full load: eight lanes at channel rate, staggered by 54 cycles, four frames each with six bad rows of two bits; partial load: lanes 0 and 4 at channel rate, three clean frames each; idle: 400 cycles with nothing offered
+     - the phase times for power (below)
+   * - ``+test=saturate``
+     - every lane offers a beat every cycle from the same cycle, ten frames each with six bad rows of two bits, ``out_tready`` high
+     - all 80 frames delivered and correct (R4); ``frame_interval_cycles``
+   * - ``+test=latency``
+     - one frame at a time on an idle lane, rotating over the eight lanes: clean, row 0 bad, row 67 bad, row 5 bad with row 0 clean (R2), rows 62 to 67, rows 0 to 5, parity bits of six parity rows, six random rows, then every model error case
+     - ``decode_latency_cycles``; the first beat is offered in the cycle ``lane_tvalid`` rises on an idle lane (R8)
+   * - ``+test=random +seed=1``, ``+seed=2``
+     - six frames a lane with random pace: clean, one to six random bad rows, random model error cases (seven to thirteen rows, three-bit rows, patterns outside the row, S_1 = 1, S_12 = 1, one model miscorrection), model vector frames; random ``out_tready`` at 65%, then 20% and 95%, then 80%
+     - uncorrectable verdicts (R3), back pressure
+   * - ``+test=core_reset``
+     - a core reset of 160 cycles in mid-traffic, with lanes 0 to 3 restarting on a fresh frame and lanes 4 to 7 sending the rest of the cut frame; APB during the reset; a second reset while idle with frames offered in the first cycle after it
+     - ``STATUS`` bit 0 during the reset; ``SNAPSHOT`` and ``BIST_CTRL`` writes end with ``apb_pslverr``; a ``CTRL`` write during the reset (lane 0 off) is taken by the core after it; the rest of a cut frame is dropped as a framing error; sequence numbers restart; a ``SNAPSHOT`` write in the first APB cycle after the reset completes (R5)
+   * - ``+test=apb_reset``
+     - an APB reset in mid-traffic with decoder 0 disabled; an APB read started during the reset; a second APB reset with a read in its first cycle
+     - the read waits for the reset's end; ``CTRL`` back to 0x3FF; the snapshot and ``BIST_RESULT`` read 0; traffic continues and the counters, which the APB reset does not clear, still match
+   * - ``+test=registers``
+     - register map, then traffic with configuration changes
+     - ``ID``, reset values, ``CTRL`` write and read back, no wait states on plain registers, byte address bits 1:0 ignored, ``apb_pslverr`` and 0 on unmapped addresses and on writes to read-only registers; lane 2 disabled in mid-frame finishes that frame and takes no more beats; a ``SNAPSHOT`` in mid-traffic lies between the counts before and after the write and stays stable; with both decoders disabled an errored frame waits and a clean frame passes; decoder 0 alone and decoder 1 alone
+   * - ``+test=bist``
+     - frames held behind ``out_tready[0]`` low, then BIST
+     - a start while frames are held ends with ``apb_pslverr`` (R6); a full BIST passes on all 19 macros (``BIST_RESULT`` 0x7FFFF, ``STATUS`` done and passed); lanes enabled during BIST take no beat and no ``out_tvalid`` rises; an APB reset and a core reset in mid-BIST abort it (results read 0) and traffic flows afterwards; a last BIST passes
+   * - ``+test=framing``
+     - short frames of 1, 100 and 271 beats, long frames of 273, 300 and 544 beats, each followed by a good frame; a core reset in mid-frame with one lane restarting and one continuing
+     - only the bad frames are dropped and counted in ``FRAMING_ERRORS``; a sequencer that restarts with a complete frame after a core reset loses nothing
+
+Figures
+-------
+
+``decode_latency_cycles`` is printed only by the latency run. For each frame it
+is the number of ``clk`` cycles from the edge at which the frame's last input
+beat (``lane_tlast``) is handshaken to the first edge at which ``out_tvalid``
+is seen high with that frame's row 0. A design that raised ``out_tvalid`` in
+the cycle right after the handshake would score 1. The figure is the maximum
+over the clean and correctable frames of that run, each sent alone with
+``out_tready`` high, so there is no contention. Uncorrectable frames are
+printed but not counted.
+
+``frame_interval_cycles`` is printed only by the saturate run. It is the mean
+number of cycles between status beats across both ports, from the 16th to the
+72nd of the 80 frames, so the fill and the drain are left out.
+
+The workload run prints ``full_load_start_ns`` (lane 7 has taken its first
+frame, so all eight lanes are streaming and decoding), ``full_load_end_ns``
+(lane 0 has taken its last frame), ``partial_load_start_ns`` and
+``partial_load_end_ns`` (both lanes past their first frame, then the first of
+them at its last) and ``idle_start_ns`` and ``idle_end_ns`` (400 cycles after
+all traffic has drained).
+
+Results
+-------
+
+The figures below come from ``signoff run signoff/sakaraha_ecc.toml --only
+lock,design,bench`` on the RTL of the first complete landing, run in the
+sign-off simulator at the 0.678 ns period. Each run took under one second of
+wall time, and all ten together about five.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+     - figures
+   * - ``+test=workload``
+     - pass
+     - full load 621 to 1261 ns, partial load 1940 to 2534 ns, idle 2605 to 2876 ns
+   * - ``+test=saturate``
+     - pass
+     - ``frame_interval_cycles`` 40.8 (limit 54.4)
+   * - ``+test=latency``
+     - pass
+     - ``decode_latency_cycles`` 33 (limit 40); clean frames 8 to 9
+   * - ``+test=random +seed=1``, ``+seed=2``
+     - pass
+     -
+   * - ``+test=core_reset``
+     - fail
+     - lane 0 takes beats after the core reset, although ``CTRL`` written during the reset disabled it
+   * - ``+test=apb_reset``
+     - fail
+     - an APB read whose setup phase is the first ``apb_pclk`` cycle after the APB reset never gets ``apb_pready``
+   * - ``+test=registers``
+     - pass
+     -
+   * - ``+test=bist``
+     - fail
+     - the same APB hang, on a ``STATUS`` read right after an APB reset in mid-BIST; the two full BIST passes succeed (2,631 and 2,613 cycles)
+   * - ``+test=framing``
+     - pass
+     -
+
+The three failing runs stay in the run list as misses until the design is
+fixed.
+
+Four-state reset check
+----------------------
+
+``tests/reset_xcheck_tb.sv`` runs in the four-state simulator from an unknown
+state. Both resets are held for 20 APB cycles. From the fifth of them on,
+``lane_tready``, ``out_tvalid``, ``apb_pready`` and ``apb_pslverr`` must never be
+unknown, nor ``out_tlast``, ``out_tuser`` and ``out_tid`` while their
+``out_tvalid`` is high. After the release it reads ``CTRL`` (0x3FF) and
+``STATUS`` (known). With ``+skip_core_reset`` the core reset is never applied,
+and the check fails, as it must.
+
+Review findings
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - finding
+     - covered by
+   * - R2 row released before its correction
+     - latency run: row 5 bad with row 0 clean, rows 62 to 67; every row is compared
+   * - R3 uncorrectable verdict after rows left
+     - latency and random runs: model cases with seven to thirteen rows, three-bit rows, patterns outside the row, S_1 = 1 and S_12 = 1
+   * - R4 lanes finishing together
+     - saturate run
+   * - R5 core reset framing and handshakes
+     - core_reset and framing runs, the reset-window assertion in every run
+   * - R6 BIST over held frames
+     - bist run
+   * - R8 first beat of an idle lane, reset of the root gates
+     - latency run (every frame starts on an idle lane), four-state reset check
+   * - R10 row index
+     - latency run: row 0 alone and row 67 alone
+
+Not checked
+-----------
+
+- The rows of an uncorrectable frame, and its two counts, which the
+  specification leaves free.
+- Miscorrection beyond the one case that the model yields (three bits in row 0
+  read as a two-bit pattern). Seven or more bad rows that decode to a wrong
+  codeword were not found by the model in its runs and are not constructed.
+- ``STATUS`` bit 1 (configuration not yet taken) is only seen at 0 after start.
+  Whether the core takes the default configuration after an APB reset alone is
+  not specified, so the runs write ``CTRL`` again after one.
+- Reads of the write-only ``SNAPSHOT`` and ``BIST_CTRL`` registers, whose
+  result the interface does not give.
+- Scan shift and the BIST's detection of a faulty macro (no fault model of the
+  macros exists in the testbench).
+- The sequence number after a dropped frame is taken to count good frames only
+  (the one that ``FRAMES_IN`` counts).
