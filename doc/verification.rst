@@ -136,9 +136,9 @@ Results
 -------
 
 The figures below come from ``signoff run signoff/sakaraha_ecc.toml --only
-lock,design,bench`` on the RTL of the first complete landing, run in the
-sign-off simulator at the 0.678 ns period. Each run took under one second of
-wall time, and all ten together about five.
+lock,design,bench`` on the RTL as it stood when this note was written, run in the
+sign-off simulator at the 0.678 ns period. Each run took at most 1.2 s of wall
+time, and all ten together 6.4 s.
 
 .. list-table::
    :header-rows: 1
@@ -148,10 +148,10 @@ wall time, and all ten together about five.
      - figures
    * - ``+test=workload``
      - pass
-     - full load 621 to 1261 ns, partial load 1940 to 2534 ns, idle 2605 to 2876 ns
+     - full load 635 to 1274 ns, partial load 1956 to 2550 ns, idle 2621 to 2892 ns
    * - ``+test=saturate``
      - pass
-     - ``frame_interval_cycles`` 40.8 (limit 54.4)
+     - ``frame_interval_cycles`` 40.98 (limit 54.4)
    * - ``+test=latency``
      - pass
      - ``decode_latency_cycles`` 33 (limit 40); clean frames 8 to 9
@@ -160,7 +160,7 @@ wall time, and all ten together about five.
      -
    * - ``+test=core_reset``
      - fail
-     - lane 0 takes beats after the core reset, although ``CTRL`` written during the reset disabled it
+     - lane 0 takes one whole frame (272 beats) right after the core reset, although ``CTRL`` written during the reset disabled it; the core takes the value only at the next frame boundary
    * - ``+test=apb_reset``
      - fail
      - an APB read whose setup phase is the first ``apb_pclk`` cycle after the APB reset never gets ``apb_pready``
@@ -169,7 +169,7 @@ wall time, and all ten together about five.
      -
    * - ``+test=bist``
      - fail
-     - the same APB hang, on a ``STATUS`` read right after an APB reset in mid-BIST; the two full BIST passes succeed (2,631 and 2,613 cycles)
+     - the same APB hang, on a ``STATUS`` read right after an APB reset in mid-BIST; the two full BIST passes succeed (2,631 and 2,614 cycles)
    * - ``+test=framing``
      - pass
      -
@@ -226,5 +226,7 @@ Not checked
   result the interface does not give.
 - Scan shift and the BIST's detection of a faulty macro (no fault model of the
   macros exists in the testbench).
+- No APB access is started while the APB domain itself is in reset, because a
+  master on the same reset would be held too.
 - The sequence number after a dropped frame is taken to count good frames only
   (the one that ``FRAMES_IN`` counts).
