@@ -21,6 +21,9 @@ of ``clk`` where ``lane_tvalid`` and ``lane_tready`` are both high. A frame is
 - A long frame (no ``lane_tlast`` on beat 271) is dropped, counted as a framing
   error, and beats are discarded up to and including the next ``lane_tlast``.
 - After a core reset the lane counts beats from the first beat it takes.
+- A dropped frame takes no sequence number. The status beat's sequence number
+  counts the complete frames of the lane from 0 after a core reset, so it
+  equals the lane's ``FRAMES_IN`` count before the frame.
 
 Output ports
 ------------
@@ -134,7 +137,9 @@ Configuration
 ~~~~~~~~~~~~~
 
 ``CTRL`` is held in the APB domain and copied to the core by a handshake after
-every write and after every core reset. The core takes a lane's enable at that
+every write, after every core reset and after every APB reset. After an APB
+reset alone the core therefore takes the defaults (every lane and decoder
+enabled). The core takes a lane's enable at that
 lane's next frame boundary and a decoder's enable when that decoder is idle.
 A disabled lane still drains the frames in its buffer. With every decoder
 disabled, errored frames wait in the queue.
