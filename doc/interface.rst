@@ -47,6 +47,11 @@ with ``apb_pslverr`` high, reads 0 and changes nothing. A read of a write-only
 register (``SNAPSHOT``, ``BIST_CTRL``) returns 0 without an error, and a write
 to ``BIST_CTRL`` with bit 0 clear completes at once without an error.
 
+The slave takes no transfer while its synchronized APB reset is asserted, up to
+the fourth or fifth rising edge of ``apb_pclk`` after ``apb_presetn`` rises. An
+access whose setup cycle falls in that time is taken in its access phase once
+the reset has released, and ``apb_pready`` stays low until then.
+
 .. list-table::
    :header-rows: 1
 
@@ -139,9 +144,11 @@ Configuration
 ``CTRL`` is held in the APB domain and copied to the core by a handshake after
 every write, after every core reset and after every APB reset. After an APB
 reset alone the core therefore takes the defaults (every lane and decoder
-enabled). The core takes a lane's enable at that
-lane's next frame boundary and a decoder's enable when that decoder is idle.
-A disabled lane still drains the frames in its buffer. With every decoder
+enabled). After a core reset the copy starts only once the APB side has seen
+the reset end, so the first configuration that the core takes includes every
+``CTRL`` write that completed during the reset. The core takes a lane's enable
+at that lane's next frame boundary and a decoder's enable when that decoder is
+idle. A disabled lane still drains the frames in its buffer. With every decoder
 disabled, errored frames wait in the queue.
 
 BIST

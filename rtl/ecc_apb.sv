@@ -112,7 +112,7 @@ module ecc_apb #(
   assign snap_take = snap_req_core & ~snap_ack & ~reset_flag;
   assign bist_take = bist_req_core & ~bist_accepted & ~bist_refused & ~reset_flag;
   assign bist_allow = core_quiet & ~bist_busy;
-  assign config_take = config_req_core & ~config_ack;
+  assign config_take = config_req_core & ~config_ack & ~reset_flag;
 
   // EVENT INPUTS
   // The pulses come from across the die, so they are registered on the free
@@ -168,11 +168,12 @@ module ecc_apb #(
   // CORE RESET REPORT
   // The flag stays up after the reset until the APB side has seen it and has
   // dropped its requests, so that a short reset is never missed and no request
-  // from before the reset is served after it.
+  // from before the reset is served after it. That includes a configuration
+  // copy opened before a CTRL write that lands during the reset.
   always_ff @(posedge core_clk) begin
     if (rst) begin
       reset_flag <= 1'b1;
-    end else if (reset_seen_core && !snap_req_core && !bist_req_core) begin
+    end else if (reset_seen_core && !snap_req_core && !bist_req_core && !config_req_core) begin
       reset_flag <= 1'b0;
     end
   end
@@ -368,7 +369,14 @@ module ecc_apb #(
   assign core_in_reset = reset_flag_apb | reset_seen;
 
   // ACCESS DECODE
-  logic       setup;
+  // A transfer is taken when psel is high and no earlier one is still open,
+  // which is its setup cycle in normal operation. A setup cycle that falls in
+  // the tail of the APB reset is taken in the access phase once the reset has
+  // released, with pready low until then.
+  logic       ready;
+  logic       snap_wait;
+  logic       bist_wait;
+  logic       start;
   logic [9:0] word;
   logic       counter_hit;
   logic [4:0] counter_index;
@@ -378,7 +386,7 @@ module ecc_apb #(
   logic       snap_write;
   logic       bist_write;
 
-  assign setup = apb_psel & ~apb_penable;
+  assign start = apb_psel & ~ready & ~snap_wait & ~bist_wait;
   assign word = apb_paddr[11:2];
   assign counter_index = word[4:0];
   assign counter_hit = (word[9:6] == 4'd1) && (word[5:0] < 6'(COUNTERS));
@@ -400,9 +408,9 @@ module ecc_apb #(
     endcase
   end
 
-  assign ctrl_write = setup & apb_pwrite & (word == ADDR_CTRL);
-  assign snap_write = setup & apb_pwrite & (word == ADDR_SNAPSHOT);
-  assign bist_write = setup & apb_pwrite & (word == ADDR_BIST_CTRL) & apb_pwdata[0];
+  assign ctrl_write = start & apb_pwrite & (word == ADDR_CTRL);
+  assign snap_write = start & apb_pwrite & (word == ADDR_SNAPSHOT);
+  assign bist_write = start & apb_pwrite & (word == ADDR_BIST_CTRL) & apb_pwdata[0];
 
   // CONFIGURATION REGISTER
   logic [7:0]              ctrl_lanes;
@@ -425,8 +433,11 @@ module ecc_apb #(
   // The hold register has no reset, so that an APB reset cannot change it
   // while the core may still be sampling it. After the reset the defaults go
   // across in a new handshake.
+  // No copy is opened while the core reports a reset, and an open one is
+  // withdrawn, because the core takes none then. The first copy after a core
+  // reset therefore carries CTRL as it stands when the reset is over.
   assign config_open = config_req | config_ack_apb;
-  assign config_push = ~config_open & (config_dirty | ~config_valid_apb);
+  assign config_push = ~config_open & ~core_in_reset & (config_dirty | ~config_valid_apb);
 
   always_ff @(posedge apb_pclk) begin
     if (apb_rst) begin
@@ -443,7 +454,7 @@ module ecc_apb #(
       config_req <= 1'b0;
     end else if (config_push) begin
       config_req <= 1'b1;
-    end else if (config_ack_apb) begin
+    end else if (config_ack_apb || core_in_reset) begin
       config_req <= 1'b0;
     end
   end
@@ -457,8 +468,6 @@ module ecc_apb #(
   // CORE REQUESTS
   // A SNAPSHOT or BIST_CTRL write waits with pready low until the core answers.
   // A request opens only after the previous acknowledge has fallen.
-  logic snap_wait;
-  logic bist_wait;
   logic snap_done;
   logic bist_done_answer;
   logic snap_abort;
@@ -562,7 +571,6 @@ module ecc_apb #(
   end
 
   // ACCESS RESPONSE
-  logic        ready;
   logic        error;
   logic [31:0] read_data;
   logic        finish;
@@ -570,7 +578,7 @@ module ecc_apb #(
   logic        bad_access;
 
   assign bad_access = apb_pwrite ? ~write_hit : ~read_hit;
-  assign immediate = setup & ~((snap_write | bist_write) & ~core_in_reset);
+  assign immediate = start & ~((snap_write | bist_write) & ~core_in_reset);
   assign finish = ready & apb_psel & apb_penable;
 
   always_ff @(posedge apb_pclk) begin
@@ -595,7 +603,7 @@ module ecc_apb #(
   always_ff @(posedge apb_pclk) begin
     if (apb_rst) begin
       read_data <= '0;
-    end else if (setup) begin
+    end else if (start) begin
       read_data <= (apb_pwrite || bad_access) ? 32'd0 : read_word;
     end
   end

@@ -534,6 +534,39 @@ module ecc_apb_tb;
     write_expect(12'h00c, 32'h0000_0000, 1'b0);
     read_expect(12'h110, 32'd1, 1'b0);
 
+    // Accesses whose setup is the first cycle after the APB reset pin rises
+    // complete with wait states, each taken exactly once
+    @(negedge apb_pclk);
+    apb_presetn = 1'b0;
+    repeat (3) @(negedge apb_pclk);
+    apb_presetn = 1'b1;
+    read_expect(12'h004, 32'h0000_03ff, 1'b0);
+    @(negedge apb_pclk);
+    apb_presetn = 1'b0;
+    repeat (3) @(negedge apb_pclk);
+    apb_presetn = 1'b1;
+    write_expect(12'h004, 32'h0000_02a5, 1'b0);
+    read_expect(12'h004, 32'h0000_02a5, 1'b0);
+    core_cycles(60);
+    expect_equal("lane_enable after first-cycle write", 32'(lane_enable), 32'ha5);
+
+    // CTRL written inside a core reset is the first configuration the core
+    // takes after it
+    $display("ctrl write in core reset");
+    @(negedge clk);
+    rst_n = 1'b0;
+    core_cycles(30);
+    read_expect(12'h008, 32'h0000_0003, 1'b0);
+    write_expect(12'h004, 32'h0000_013c, 1'b0);
+    read_expect(12'h004, 32'h0000_013c, 1'b0);
+    @(negedge clk);
+    rst_n = 1'b1;
+    wait_config_valid();
+    expect_equal("first lane_enable after core reset", 32'(lane_enable), 32'h3c);
+    expect_equal("first decoder_enable after core reset", 32'(decoder_enable), 32'h1);
+    wait_core_out_of_reset();
+    read_expect(12'h008, 32'h0000_0000, 1'b0);
+
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
