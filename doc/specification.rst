@@ -435,9 +435,13 @@ Gather to output port
 ~~~~~~~~~~~~~~~~~~~~~
 
 A valid and ready stream of 128 data bits, ``last``, ``user`` (2 bits) and
-``id`` (3 bits), with the meaning of the port's signals. The output port has a
-register and a two-entry skid buffer, so ``ready`` toward the gather is
-registered.
+``id`` (3 bits), with the meaning of the port's signals. The output port holds
+three beat registers used in turn, which serve as the output register and a
+two-entry skid buffer. The pins are driven through a three-way select right
+after those flops, so ``out_tready`` reaches only the pointers and counts and
+``ready`` toward the gather is registered. The gather and its output port run
+behind one root clock gate, ``g_port[p].u_gather.u_root_gate``, which the
+gather drives.
 
 Counters and configuration
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -532,7 +536,9 @@ Queue
 The arbiter grants one lane a cycle in round-robin order and writes the vector
 into the three macros at the write pointer, and the lane and slot into the tag
 array. The read side reads the oldest entry when a decoder is ready, registers
-the macros' output and offers it. Write and read take three cycles together.
+the macros' output and offers it. A vector that finds the queue empty goes
+straight into the offer register, so it takes two cycles. A vector that must
+wait passes through the macros and takes four.
 At most 24 frames can wait, so the 64 entries never fill and the queue has no
 back pressure.
 
