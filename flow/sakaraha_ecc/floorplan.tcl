@@ -179,4 +179,38 @@ foreach inst [$block getInsts] {
 }
 puts "floorplan: $swapped flops swapped for scan flops"
 
+# CLOCK GATE TEST ENABLES
+# Synthesis ties SE of the fine gates it infers low, so in shift a gate would
+# pass the clock only when its functional enable happens to be high. Every
+# clock gate takes scan_en, and tie nets left without a load go with their
+# cells.
+set joined 0
+set tie_nets {}
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set test_pin [$inst findITerm SE]
+    set tie_net [$test_pin getNet]
+    if {$tie_net eq $scan_enable} continue
+    $test_pin disconnect
+    $test_pin connect $scan_enable
+    incr joined
+    if {$tie_net ne "NULL"} {
+        dict set tie_nets [$tie_net getName] $tie_net
+    }
+}
+dict for {name net} $tie_nets {
+    set loads [llength [$net getBTerms]]
+    foreach term [$net getITerms] {
+        if {![$term isOutputSignal]} {
+            incr loads
+        }
+    }
+    if {$loads} continue
+    foreach term [$net getITerms] {
+        odb::dbInst_destroy [$term getInst]
+    }
+    odb::dbNet_destroy $net
+}
+puts "floorplan: $joined clock gate test enables joined to scan_en"
+
 save_stage floorplan
