@@ -172,7 +172,7 @@ Requests that meet
    * - requests
      - outcome
    * - input row write and port read on one lane buffer in one cycle
-     - the write goes first, and the read is taken in the next cycle
+     - the write goes first; the lane takes no read request in the cycle before a possible row write, so the read is taken one cycle later
    * - several lanes' vectors on the queue in one cycle
      - one a cycle in round-robin order; the others hold ``lane_tready`` low until granted
    * - two decoders' verdicts on one gather in one cycle

@@ -310,9 +310,13 @@ vector that is still waiting.
 Queue to decoder
 ~~~~~~~~~~~~~~~~
 
-One port for each decoder. The queue offers its oldest entry to the lowest
-numbered decoder whose ``dec_ready`` is high, and pops at most one entry a
-cycle.
+One port for each decoder. ``dec_valid`` comes from a register, because it
+wakes the decoder's root gate. The queue offers its oldest entry to the lowest
+numbered decoder whose ``dec_ready`` was high in the cycle before, leaving out
+the decoder that takes an entry in that cycle. The entry moves in a cycle where
+``dec_valid[d]`` and ``dec_ready[d]`` are both high. If the decoder is no longer
+ready, the offer goes to another one in the next cycle. The queue pops at most
+one entry a cycle.
 
 .. list-table::
    :header-rows: 1
@@ -324,7 +328,7 @@ cycle.
    * - ``dec_valid[d]``
      - out
      - 1
-     -
+     - registered; high for at most one decoder
    * - ``dec_ready[d]``
      - in
      - 1
@@ -419,17 +423,20 @@ A lane keeps its completed frames in arrival order. The oldest one is its head.
    * - ``rd_gnt``
      - out
      - 1
-     - the read is taken in this cycle; low when a row write takes the buffer
+     - a read requested in this cycle is taken; low in a cycle that a row write can follow
    * - ``rd_data_valid``
      - out
      - 1
-     - two cycles after a granted read
+     - three cycles after a taken read
    * - ``rd_data``
      - out
      - 128
      - registered read data
 
-A row write has priority over a read in the same cycle, and the read waits.
+The lane registers a taken request and its address beside its macros and reads
+in the next cycle. A row write has priority over a read. The lane refuses a
+request in a cycle that a row write can follow, so the registered read never
+meets one, and at full input rate one request in four waits a cycle.
 
 Gather to output port
 ~~~~~~~~~~~~~~~~~~~~~
@@ -485,7 +492,11 @@ words (``bist_data`` on all 64 bits). Each wrapper compares its read data with
 ``bist_expect`` on all 64 bits in a cycle where ``bist_check`` is high (one
 cycle after the read), and keeps a sticky ``bist_fail`` flop, which
 ``bist_clear`` clears. Only that one bit a macro goes back to ``u_mbist``, so
-no read data crosses the die. The test inputs are broadcast from ``u_mbist``.
+no read data crosses the die. The test inputs are broadcast from ``u_mbist``
+and registered once more in each lane and in the queue, so that every
+``bist_sel`` net stays inside its unit. The test therefore reaches the macros
+one cycle after it leaves ``u_mbist``, which waits one more cycle for the last
+compare.
 The compare is the one place where logic follows a macro's read data without a
 register. It is a 64-bit equality test into one flop, and synthesis estimated
 54 ps of slack for it on the two-port macro.
@@ -509,6 +520,9 @@ Lane
   beats of a row.
 - A complete row is written into the buffer at address ``68 * slot + row``,
   bits 63:0 into ``u_buf_lo`` and 127:64 into ``u_buf_hi``.
+- A read request from the gather is registered with its address and reaches
+  the macros in the next cycle. The read data is registered once more before
+  it leaves the lane.
 - The row syndrome is folded into the twelve accumulators, one row a step.
 - After row 67 the clean test decides. A clean frame goes to the lane's frame
   order as clean. An errored frame raises ``syn_valid`` and goes to the frame
@@ -535,10 +549,11 @@ Queue
 
 The arbiter grants one lane a cycle in round-robin order and writes the vector
 into the three macros at the write pointer, and the lane and slot into the tag
-array. The read side reads the oldest entry when a decoder is ready, registers
-the macros' output and offers it. A vector that finds the queue empty goes
-straight into the offer register, so it takes two cycles. A vector that must
-wait passes through the macros and takes four.
+array. The arbiter runs on the ungated clock, so that a grant opens the queue's
+root gate for its write. The read side reads the oldest entry, registers the
+macros' output and offers it to a decoder from the offer register. A vector
+that finds the queue empty goes straight into the offer register, so it takes
+two cycles. A vector that must wait passes through the macros and takes four.
 At most 24 frames can wait, so the 64 entries never fill and the queue has no
 back pressure.
 
@@ -547,8 +562,13 @@ Decoder
 
 The key equation runs the reformulated inversionless Berlekamp-Massey algorithm
 with 19 processing elements, one iteration a cycle, for 12 cycles. The
-discrepancy and gamma registers are duplicated for groups of processing
-elements to cut their fan-out. The result is handed to the row walk, which
+discrepancy and gamma registers are duplicated for each pair of processing
+elements to cut their fan-out. Gamma is held as the 16 columns of its
+multiplier (gamma times x^i), of which 61 bits are distinct, so its products
+start at flops. The initial values are loaded through the gamma side while
+theta is masked, so the discrepancy's path through a processing element ends
+in one XOR and no select. Each processing element has two copies of the busy
+flag for the mask and the select. The result is handed to the row walk, which
 evaluates the locator, its odd part and the evaluator for one row a cycle in
 rows 0 to 67, computes the Forney value of a bad row through a pipelined
 GF(2^16) inversion, and passes it to the row solver. The key equation of the
@@ -571,7 +591,10 @@ frame is clean, or whose row 0 verdict is in. It then streams that frame's rows
 in order. It requests row j only once row j's verdict is in the slot's table (a
 clean frame needs none), applies the correction to the read data, and closes
 the frame with the status beat once row 67's verdict is in. It then raises
-``head_done`` and clears the slot's table.
+``head_done`` and clears the slot's table. The correction lookup waits one
+cycle for the read data, which comes three cycles after the request. A
+four-entry landing buffer holds the beats under way when the output port
+stops.
 
 Rates and latency
 -----------------
@@ -585,7 +608,9 @@ about 92 cycles at worst and the block delivers a frame every 46 cycles or
 better, with every frame in error.
 
 The latency from a frame's last beat in to its first row out, with no other
-traffic and row 0 in error, is budgeted at 34 of the 40 cycles allowed.
+traffic and row 0 in error, is budgeted at 35 of the 40 cycles allowed. The
+testbench's latency run (``+test=latency``) measured 34 after the read request
+register was added to the lanes, and 33 before it.
 
 .. list-table::
    :header-rows: 1
@@ -602,10 +627,11 @@ traffic and row 0 in error, is budgeted at 34 of the 40 cycles allowed.
      - 6
    * - row solver
      - 5
-   * - verdict into the table, buffer read, correction, output register
-     - 3
+   * - verdict into the table, read request register, buffer read, correction, output register
+     - 4
 
-A pipeline stage added later to meet timing is charged against the six spare
+The read request register in the lanes is the first stage added to meet timing
+and is counted above. A further stage is charged against the five spare
 cycles.
 
 Clocks, resets and modes
@@ -641,12 +667,22 @@ Power
 
 - Root clock gates (the first level) are per lane, per decoder, per port (gather
   and output port), for the queue and for the BIST, each at the clock entry of
-  its region, fed by an ungated trunk. Every root gate's enable is ORed with the
-  synchronized reset of its domain, so the synchronous resets always act.
-- A lane's gate opens on ``lane_tvalid``, a frame in its buffer, a vector that
-  waits, or reset. Its wake logic runs on the ungated clock. The lane raises
-  ``lane_tready`` only from a register that shows the gate already open, so the
-  first beat is never lost.
+  its region, fed by an ungated trunk. A root gate is clocked some 200 to
+  280 ps before the registers behind it, so its enable comes from a flop on the
+  ungated clock. That flop takes the unit's wake terms one cycle ahead. A
+  decoder's enable is that flop ORed with its ``dec_valid``, and the BIST's is
+  ORed with the start and abort flops of ``u_apb``. No other logic lies between
+  a flop and a root gate.
+- The wake flop takes the synchronized reset of its domain, so a root gate is
+  open from the second cycle of a reset on. A reset lasts at least two cycles,
+  so the synchronous resets always act.
+- A lane's wake flop is set by ``lane_tvalid``, a frame in its buffer, a vector
+  that waits, BIST, reset, and by ``lane_tready`` going high in the next cycle.
+  The gate is therefore open in every cycle in which ``lane_tready`` is high,
+  and the first beat is never lost.
+- A port's gate stays open while any of its lanes has a head frame. A verdict
+  only comes for a frame that is already in its lane's frame order, so it never
+  finds the gate closed.
 - Fine clock gates (the second level) are inferred by synthesis on register
   enables. At least 90% of flops are behind a clock gate.
 - A macro's chip enable is high only on a cycle that reads or writes it.

@@ -150,6 +150,12 @@ module ecc_apb #(
   end
 
   // ROOT CLOCK GATE
+  // The gate is clocked well before the unit's registers, so its enable is a
+  // flop that holds the wake terms of the cycle before. A counter event is
+  // seen a cycle ahead at the event inputs. A request from the APB side is
+  // served one cycle later than its synchronizer shows it.
+  logic gate_open;
+
   assign root_enable = rst
                      | any_event
                      | reset_flag
@@ -158,9 +164,13 @@ module ecc_apb #(
                      | (bist_req_core ^ (bist_accepted | bist_refused))
                      | (config_req_core ^ config_ack);
 
+  always_ff @(posedge clk) begin
+    gate_open <= root_enable | event_arrived;
+  end
+
   clock_gate u_root_gate (
     .clk         (clk),
-    .enable      (root_enable),
+    .enable      (gate_open),
     .test_enable (scan_en),
     .gated_clk   (core_clk)
   );
@@ -249,7 +259,6 @@ module ecc_apb #(
   // COUNTERS
   // Counters 0 to 7 count frames in and 8 to 15 framing errors, by lane. Then
   // come clean, corrected and uncorrectable frames, rows and bits corrected.
-  logic [31:0] count [COUNTERS];
   logic [31:0] count_add [COUNTERS];
   logic [31:0] snapshot [COUNTERS];
 
@@ -275,12 +284,30 @@ module ecc_apb #(
     count_add[20] = {27'd0, bits_port0} + {27'd0, bits_port1};
   end
 
+  // Each counter is two 16-bit halves. The carry out of the low half is
+  // registered and added to the high half in the next cycle, so that neither
+  // adder is longer than 16 bits. The count is {high, low} plus the pending
+  // carry at bit 16, and the snapshot adds that carry to the high half as it
+  // copies, so every counter is copied whole in one cycle.
+  logic [15:0] count_low [COUNTERS];
+  logic [15:0] count_high [COUNTERS];
+  logic [COUNTERS-1:0] carry;
+
   for (genvar index = 0; index < COUNTERS; index++) begin : g_counter
     always_ff @(posedge core_clk) begin
       if (rst) begin
-        count[index] <= '0;
-      end else if (count_add[index] != '0) begin
-        count[index] <= count[index] + count_add[index];
+        count_low[index] <= '0;
+        carry[index] <= 1'b0;
+      end else if (count_add[index] != '0 || carry[index]) begin
+        {carry[index], count_low[index]} <= {1'b0, count_low[index]} + count_add[index][16:0];
+      end
+    end
+
+    always_ff @(posedge core_clk) begin
+      if (rst) begin
+        count_high[index] <= '0;
+      end else if (carry[index]) begin
+        count_high[index] <= count_high[index] + 16'd1;
       end
     end
 
@@ -288,7 +315,7 @@ module ecc_apb #(
     // side may be reading it, and the APB side reads 0 until a snapshot is taken.
     always_ff @(posedge core_clk) begin
       if (snap_take) begin
-        snapshot[index] <= count[index];
+        snapshot[index] <= {count_high[index] + 16'(carry[index]), count_low[index]};
       end
     end
   end

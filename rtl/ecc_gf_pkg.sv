@@ -73,6 +73,18 @@ package ecc_gf_pkg;
     return result;
   endfunction
 
+  // A product whose second factor is given as its columns, b x^i for i = 0
+  // to 15, so that only the AND and the XOR tree remain.
+  function automatic logic [15:0] gf16_mul_columns(input logic [15:0] a, input logic [15:0][15:0] columns);
+    logic [15:0] result;
+    for (int k = 0; k < 16; k++) begin
+      logic [15:0] terms;
+      for (int i = 0; i < 16; i++) terms[i] = a[i] & columns[i][k];
+      result[k] = ^terms;
+    end
+    return result;
+  endfunction
+
   // POWERS
   function automatic logic [7:0] gf8_pow(input int e);
     int reduced;

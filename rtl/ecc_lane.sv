@@ -76,16 +76,20 @@ module ecc_lane #(
   endfunction
 
   // ROOT CLOCK GATE
+  // The gate is clocked well before the lane's registers, so its enable comes
+  // straight from a flop that takes the wake terms one cycle ahead. The
+  // lane's state only starts to change with a taken beat, and the flop is set
+  // for every cycle in which tready is high. A reset opens the gate from its
+  // second cycle, and every reset lasts at least two.
   logic lane_clk;
-  logic gate_enable;
+  logic gate_open;
   logic lane_busy;
   logic awake;              // tvalid seen at the last edge
-
-  assign gate_enable = s_tvalid | awake | lane_busy | bist_active | rst;
+  logic ready_next;
 
   clock_gate u_root_gate (
     .clk         (clk),
-    .enable      (gate_enable),
+    .enable      (gate_open),
     .test_enable (scan_en),
     .gated_clk   (lane_clk)
   );
@@ -96,6 +100,10 @@ module ecc_lane #(
     end else begin
       awake <= s_tvalid;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    gate_open <= rst | bist_active | s_tvalid | lane_busy | ready_next;
   end
 
   // INPUT REGISTER
@@ -251,18 +259,75 @@ module ecc_lane #(
   assign write_data = {in_data, row_low};
 
   // BUFFER PORT
-  // A row write wins the single port. The gather's read waits for rd_gnt.
+  // The gather's read request is registered here, beside the macros, and
+  // reaches them in the next cycle. A request is taken only in a cycle that
+  // no row write can follow, so a registered read never meets a row write.
+  // At full input rate that refuses one cycle in four, as a row write did.
+  logic         read_request;
   logic [7:0]   read_addr;
+  logic         write_soon;
   logic         buf_ce;
   logic [7:0]   buf_addr;
   logic [127:0] buf_rdata;
   logic         read_pending;
   logic         read_done;
 
-  assign rd_gnt = rd_req & ~row_write;
-  assign read_addr = slot_row(head_slot, rd_row);
-  assign buf_ce = row_write | rd_gnt;
+  assign write_soon = ready_q & beat[1] & (in_valid ^ beat[0]);
+  assign rd_gnt = ~write_soon;
+
+  always_ff @(posedge lane_clk) begin
+    if (rst) begin
+      read_request <= 1'b0;
+    end else begin
+      read_request <= rd_req & rd_gnt;
+    end
+  end
+
+  always_ff @(posedge lane_clk) begin
+    if (rd_req && rd_gnt) begin
+      read_addr <= slot_row(head_slot, rd_row);
+    end
+  end
+
+  assign buf_ce = row_write | read_request;
   assign buf_addr = row_write ? write_addr : read_addr;
+
+  // BIST PORT
+  // The broadcast test inputs are registered once more in the lane, so that
+  // the select of the wrappers' muxes is a local net. The test then runs one
+  // cycle behind the BIST's own registers.
+  logic       test_sel;
+  logic       test_ce;
+  logic       test_we;
+  logic [7:0] test_addr;
+  logic       test_data;
+  logic       test_check;
+  logic       test_expect;
+  logic       test_clear;
+
+  always_ff @(posedge lane_clk) begin
+    if (rst) begin
+      test_sel <= 1'b0;
+      test_ce <= 1'b0;
+      test_we <= 1'b0;
+      test_check <= 1'b0;
+      test_clear <= 1'b1;
+    end else begin
+      test_sel <= bist_sel;
+      test_ce <= bist_ce;
+      test_we <= bist_we;
+      test_check <= bist_check;
+      test_clear <= bist_clear;
+    end
+  end
+
+  always_ff @(posedge lane_clk) begin
+    if (bist_sel) begin
+      test_addr <= bist_addr;
+      test_data <= bist_data;
+      test_expect <= bist_expect;
+    end
+  end
 
   sram_sp_256x64 u_buf_lo (
     .clk         (lane_clk),
@@ -271,14 +336,14 @@ module ecc_lane #(
     .addr        (buf_addr),
     .wdata       (write_data[63:0]),
     .rdata       (buf_rdata[63:0]),
-    .bist_sel    (bist_sel),
-    .bist_ce     (bist_ce),
-    .bist_we     (bist_we),
-    .bist_addr   (bist_addr),
-    .bist_data   (bist_data),
-    .bist_check  (bist_check),
-    .bist_expect (bist_expect),
-    .bist_clear  (bist_clear),
+    .bist_sel    (test_sel),
+    .bist_ce     (test_ce),
+    .bist_we     (test_we),
+    .bist_addr   (test_addr),
+    .bist_data   (test_data),
+    .bist_check  (test_check),
+    .bist_expect (test_expect),
+    .bist_clear  (test_clear),
     .bist_fail   (bist_fail[0])
   );
 
@@ -289,14 +354,14 @@ module ecc_lane #(
     .addr        (buf_addr),
     .wdata       (write_data[127:64]),
     .rdata       (buf_rdata[127:64]),
-    .bist_sel    (bist_sel),
-    .bist_ce     (bist_ce),
-    .bist_we     (bist_we),
-    .bist_addr   (bist_addr),
-    .bist_data   (bist_data),
-    .bist_check  (bist_check),
-    .bist_expect (bist_expect),
-    .bist_clear  (bist_clear),
+    .bist_sel    (test_sel),
+    .bist_ce     (test_ce),
+    .bist_we     (test_we),
+    .bist_addr   (test_addr),
+    .bist_data   (test_data),
+    .bist_check  (test_check),
+    .bist_expect (test_expect),
+    .bist_clear  (test_clear),
     .bist_fail   (bist_fail[1])
   );
 
@@ -305,7 +370,7 @@ module ecc_lane #(
       read_pending <= 1'b0;
       read_done <= 1'b0;
     end else begin
-      read_pending <= rd_gnt;
+      read_pending <= read_request;
       read_done <= read_pending;
     end
   end
@@ -568,7 +633,6 @@ module ecc_lane #(
   logic at_boundary;
   logic slot_free;
   logic offer_last;
-  logic ready_next;
 
   assign at_boundary = ~frame_open_next & ~discard_next;
   assign slot_free = (slot_busy != 3'b111);
@@ -588,8 +652,8 @@ module ecc_lane #(
 
   // ACTIVITY
   assign lane_busy = (slot_busy != 3'b000) | syn_waiting | hold | in_valid | part_valid
-                   | row_valid | fold_end | read_pending | read_done | frame_received
-                   | framing_error;
+                   | row_valid | fold_end | read_request | read_pending | read_done
+                   | frame_received | framing_error;
 
   assign idle = ~frame_open & ~discard & (slot_busy == 3'b000) & ~syn_waiting & ~hold
               & ~in_valid & ~part_valid & ~row_valid & ~fold_end & ~ready_q;
@@ -602,5 +666,8 @@ module ecc_lane #(
 
   assert property (@(posedge lane_clk) disable iff (rst !== 1'b0)
     fifo_push |-> fifo_count != 2'd3);
+
+  assert property (@(posedge lane_clk) disable iff (rst !== 1'b0)
+    !(read_request && row_write));
 
 endmodule

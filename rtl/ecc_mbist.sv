@@ -27,15 +27,25 @@ module ecc_mbist (
   // March elements: 0 up w0, 1 up r0 w1, 2 up r1 w0, 3 down r0 w1,
   // 4 down r1 w0, 5 up r0.
   localparam logic [2:0] LAST_ELEMENT = 3'd5;
-  localparam logic [1:0] DRAIN_CYCLES = 2'd3;
+  // The lanes and the queue register the test inputs once more, so the last
+  // check reaches the fail flags one cycle later than it leaves here.
+  localparam logic [2:0] DRAIN_CYCLES = 3'd4;
 
   // ROOT CLOCK GATE
+  // The start and abort flops open the gate directly. The rest is held in a
+  // flop of its own, because the gate is clocked well before the registers
+  // behind it.
   logic running;                             // from start to the latched result
   logic test_clk;
+  logic gate_open;
+
+  always_ff @(posedge clk) begin
+    gate_open <= rst | start | running;
+  end
 
   clock_gate u_root_gate (
     .clk         (clk),
-    .enable      (running | start | abort | rst),
+    .enable      (start | abort | gate_open),
     .test_enable (scan_en),
     .gated_clk   (test_clk)
   );
@@ -43,7 +53,7 @@ module ecc_mbist (
   // SEQUENCER STATE
   logic       sweep;                         // march operations are issued
   logic       drain;                         // last checks reach the fail flags
-  logic [1:0] drain_count;
+  logic [2:0] drain_count;
   logic [2:0] element;
   logic [7:0] address;
   logic       write_phase;
@@ -90,7 +100,7 @@ module ecc_mbist (
 
   logic finished;
 
-  assign finished = drain & (drain_count == 2'd1);
+  assign finished = drain & (drain_count == 3'd1);
 
   always_ff @(posedge test_clk) begin
     if (stop) begin
@@ -110,8 +120,8 @@ module ecc_mbist (
       drain <= 1'b1;
       drain_count <= DRAIN_CYCLES;
     end else if (drain) begin
-      drain <= (drain_count != 2'd1);
-      drain_count <= drain_count - 2'd1;
+      drain <= (drain_count != 3'd1);
+      drain_count <= drain_count - 3'd1;
     end
   end
 

@@ -29,15 +29,25 @@ module ecc_outer_decoder (
   localparam int NumPe = 3 * T + 1;
   localparam int LastRow = 67;
   localparam int ForneyShift = 2 * T + 1;
-  localparam int NumGroups = 4;
-  localparam int GroupSize = 5;
+  localparam int NumGroups = 10;
+  localparam int GroupSize = 2;
 
   // ROOT CLOCK GATE
+  // The gate is clocked well before the decoder's registers, so its enable
+  // is a flop ORed with the queue's registered offer. The decoder's state
+  // only starts to change with an accepted offer, which sets the flop for
+  // the next cycle.
   logic gated_clk;
   logic gate_enable;
+  logic gate_open;
   logic busy;
+  logic accept;
 
-  assign gate_enable = rst | (in_valid & enable) | busy;
+  always_ff @(posedge clk) begin
+    gate_open <= rst | accept | busy;
+  end
+
+  assign gate_enable = in_valid | gate_open;
 
   clock_gate u_root_gate (
     .clk         (clk),
@@ -57,7 +67,6 @@ module ecc_outer_decoder (
   logic       walk_free;
   logic       transfer;
   logic       ke_free;
-  logic       accept;
   logic       capture;
 
   logic       ke_last;
@@ -132,41 +141,104 @@ module ecc_outer_decoder (
   end
 
   // RIBM REGISTERS
-  // delta_0 and gamma are kept once for each group of five processing
-  // elements. Each copy is the matrix side of its group's multipliers, so the
-  // XOR columns built from it are shared by the group and every column bit
-  // drives one AND gate a processing element. The copies are equal by
-  // construction and carry keep attributes, because synthesis would
-  // otherwise join them again.
+  // delta_0 and gamma are kept once for each pair of processing
+  // elements, and each copy drives the matrix side of its group's
+  // multipliers. gamma is held as the columns of its multiplier (gamma x^i
+  // for i = 0 to 15). Column i is column i-1 shifted up one bit with its top
+  // bit folded into bits 0, 1, 3 and 12, so only the folded bits 1, 3 and 12
+  // of each column need flops of their own. The gamma products then start at
+  // flops and end early, which leaves room for the load select on their side.
+  // The copies are equal by construction and carry keep attributes, because
+  // synthesis would otherwise join them again.
   logic [15:0] delta [1:NumPe-1];
   logic [15:0] theta [0:NumPe-1];
   logic [5:0]  ke_k;       // signed, -12 to 12
   logic [15:0] delta_next [0:NumPe-1];
 
+  localparam int FoldBits [3] = '{1, 3, 12};
+
+  // Bit k of value x^i is the XOR of value[j] over the j where x^(i+j) has
+  // bit k set.
+  function automatic logic [15:1][2:0][15:0] fold_masks();
+    logic [15:1][2:0][15:0] masks;
+    for (int i = 1; i < 16; i++) begin
+      for (int n = 0; n < 3; n++) begin
+        for (int j = 0; j < 16; j++) masks[i][n][j] = GF16_XPOW[i+j][FoldBits[n]];
+      end
+    end
+    return masks;
+  endfunction
+
+  localparam logic [15:1][2:0][15:0] FoldMasks = fold_masks();
+
+  function automatic logic [15:1][2:0] column_folds(input logic [15:0] value);
+    logic [15:1][2:0] folds;
+    for (int i = 1; i < 16; i++) begin
+      for (int n = 0; n < 3; n++) folds[i][n] = ^(value & FoldMasks[i][n]);
+    end
+    return folds;
+  endfunction
+
+  localparam logic [15:1][2:0] OneFolds = column_folds(16'h0001);
+
+  function automatic logic [15:0][15:0] unfold(input logic [15:0] value, input logic [15:1][2:0] folds);
+    logic [15:0][15:0] columns;
+    columns[0] = value;
+    for (int i = 1; i < 16; i++) begin
+      columns[i] = {columns[i-1][14:0], columns[i-1][15]};
+      for (int n = 0; n < 3; n++) columns[i][FoldBits[n]] = folds[i][n];
+    end
+    return columns;
+  endfunction
+
   for (genvar g = 0; g < NumGroups; g++) begin : g_group
-    (* keep *) logic [15:0] delta_zero;
-    (* keep *) logic [15:0] gamma;
+    (* keep *) logic [15:0]      delta_zero;
+    (* keep *) logic [15:0]      gamma;
+    (* keep *) logic [15:1][2:0] gamma_fold;
+    logic [15:0][15:0] gamma_column;
     logic update;
 
     assign update = (delta_zero != 16'h0000) && !ke_k[5];
+    assign gamma_column = unfold(gamma, gamma_fold);
 
     // The kept copies get no clock gate, so they take in_vector on every
     // cycle that the key equation is free, and in_valid stays off their
-    // data inputs.
+    // data inputs. Out of the iterations delta_next[0] is in_vector[15:0].
     always_ff @(posedge gated_clk) begin
-      if (ke_free || ke_busy) delta_zero <= ke_busy ? delta_next[0] : in_vector[15:0];
+      if (ke_free || ke_busy) delta_zero <= delta_next[0];
     end
 
     always_ff @(posedge gated_clk) begin
-      if (ke_free || (ke_busy && update)) gamma <= ke_busy ? delta_zero : 16'h0001;
+      if (ke_free || (ke_busy && update)) begin
+        gamma <= ke_busy ? delta_zero : 16'h0001;
+        gamma_fold <= ke_busy ? column_folds(delta_zero) : OneFolds;
+      end
     end
   end
 
   // PROCESSING ELEMENTS
+  // delta_i <- gamma delta_(i+1) + delta_0 theta_i. Out of the iterations
+  // theta is masked to zero and the gamma side gives the initial value, so
+  // delta_0's path ends in one XOR. Each element has its own two copies of
+  // ke_busy for the mask and the select, so that neither needs a buffer tree.
   for (genvar i = 0; i < NumPe; i++) begin : g_pe
     localparam int Group = i / GroupSize;
+    (* keep *) logic iterate;
+    (* keep *) logic load;
     logic [15:0] shifted;
     logic [15:0] initial_value;
+    logic [15:0] gamma_side;
+    logic [15:0] zero_side;
+
+    always_ff @(posedge gated_clk) begin
+      if (rst) begin
+        iterate <= 1'b0;
+        load <= 1'b1;
+      end else begin
+        iterate <= ke_busy_next;
+        load <= !ke_busy_next;
+      end
+    end
 
     if (i < NumPe - 1) begin : g_shift
       assign shifted = delta[i+1];
@@ -182,12 +254,13 @@ module ecc_outer_decoder (
       assign initial_value = 16'h0000;
     end
 
-    assign delta_next[i] = gf16_mul(shifted, g_group[Group].gamma)
-                         ^ gf16_mul(theta[i], g_group[Group].delta_zero);
+    assign gamma_side = load ? initial_value : gf16_mul_columns(shifted, g_group[Group].gamma_column);
+    assign zero_side = gf16_mul(theta[i] & {16{iterate}}, g_group[Group].delta_zero);
+    assign delta_next[i] = gamma_side ^ zero_side;
 
     if (i > 0) begin : g_delta
       always_ff @(posedge gated_clk) begin
-        if (capture || ke_busy) delta[i] <= ke_busy ? delta_next[i] : initial_value;
+        if (capture || ke_busy) delta[i] <= delta_next[i];
       end
     end
 

@@ -55,9 +55,13 @@ module ecc_port_gather #(
   localparam int RowCount = 68;
 
   // ROOT CLOCK GATE
-  // One gate for the port: the output stage runs on port_clk as well.
+  // One gate for the port: the output stage runs on port_clk as well. The
+  // enable comes straight from a flop, because the gate is clocked well
+  // before the port's registers. A verdict only comes for a frame that is
+  // already in its lane's frame order, so head_valid has kept the gate open
+  // since the cycle before, and a new head frame waits one cycle at most.
   logic port_hit;
-  logic gate_enable;
+  logic gate_open;
 
   always_comb begin
     port_hit = 1'b0;
@@ -66,11 +70,13 @@ module ecc_port_gather #(
     end
   end
 
-  assign gate_enable = rst | port_hit | (head_valid != 4'd0) | ~idle | ~out_idle;
+  always_ff @(posedge clk) begin
+    gate_open <= rst | port_hit | (head_valid != 4'd0) | ~idle | ~out_idle;
+  end
 
   clock_gate u_root_gate (
     .clk         (clk),
-    .enable      (gate_enable),
+    .enable      (gate_open),
     .test_enable (scan_en),
     .gated_clk   (port_clk)
   );
@@ -449,6 +455,32 @@ module ecc_port_gather #(
     end
   end
 
+  // READ WAIT
+  // The lane registers the read request before its macros, so the data comes
+  // three cycles after the request and the lookup waits here for a cycle.
+  logic         wait_valid;
+  logic         wait_status;
+  logic         wait_first;
+  logic         wait_fix;
+  logic [14:0]  wait_record;
+
+  always_ff @(posedge port_clk) begin
+    if (rst) begin
+      wait_valid <= 1'b0;
+    end else begin
+      wait_valid <= stage1_valid;
+    end
+  end
+
+  always_ff @(posedge port_clk) begin
+    if (stage1_valid) begin
+      wait_status <= stage1_status;
+      wait_first <= ~stage1_status & (stage1_row == 7'd0);
+      wait_fix <= record_match;
+      wait_record <= record[14:0];
+    end
+  end
+
   // STAGE 2: MASK
   // The record is decoded into a mask here, beside the read data's arrival.
   logic         stage2_valid;
@@ -465,23 +497,25 @@ module ecc_port_gather #(
     if (rst) begin
       stage2_valid <= 1'b0;
     end else begin
-      stage2_valid <= stage1_valid;
+      stage2_valid <= wait_valid;
     end
   end
 
   always_ff @(posedge port_clk) begin
-    if (stage1_valid) begin
-      stage2_status <= stage1_status;
-      stage2_first <= ~stage1_status & (stage1_row == 7'd0);
-      stage2_fix <= record_match;
-      stage2_two <= record[14];
-      stage2_pos0 <= record[13:7];
-      stage2_pos1 <= record[6:0];
+    if (wait_valid) begin
+      stage2_status <= wait_status;
+      stage2_first <= wait_first;
+      stage2_fix <= wait_fix;
+      stage2_two <= wait_record[14];
+      stage2_pos0 <= wait_record[13:7];
+      stage2_pos1 <= wait_record[6:0];
     end
   end
 
+  // The frame's records and counts are final once its status is issued, and
+  // the next frame starts only after the status beat has left.
   always_ff @(posedge port_clk) begin
-    if (stage1_valid && stage1_status) begin
+    if (wait_valid && wait_status) begin
       stage2_word <= status_word;
     end
   end
@@ -516,24 +550,20 @@ module ecc_port_gather #(
                      stage2_status ? {80'd0, stage2_word} : (lane_data ^ fix_mask)};
 
   // LANDING BUFFER
-  // Reads are issued two cycles ahead of their data, so up to three beats can
-  // be under way when the output port stops taking them. Beats pass straight
-  // through while the buffer is empty and the port is ready.
-  logic [133:0] landing [3];
-  logic [1:0]   landing_count;
+  // Reads are issued three cycles ahead of their data, so up to four beats
+  // can be under way when the output port stops taking them. Beats pass
+  // straight through while the buffer is empty and the port is ready.
+  logic [133:0] landing [4];
+  logic [2:0]   landing_count;
   logic [1:0]   landing_read;
   logic [1:0]   landing_write;
   logic         landing_push;
   logic         landing_pop;
   logic [133:0] out_beat;
 
-  function automatic logic [1:0] next_index(input logic [1:0] index);
-    return (index == 2'd2) ? 2'd0 : index + 2'd1;
-  endfunction
-
-  assign can_issue = ({1'b0, landing_count} + {2'b00, stage1_valid} + {2'b00, stage2_valid}) < 3'd3;
-  assign landing_pop = (landing_count != 2'd0) & m_ready;
-  assign landing_push = stage2_valid & ~((landing_count == 2'd0) & m_ready);
+  assign can_issue = (landing_count + {2'b00, stage1_valid} + {2'b00, wait_valid} + {2'b00, stage2_valid}) < 3'd4;
+  assign landing_pop = (landing_count != 3'd0) & m_ready;
+  assign landing_push = stage2_valid & ~((landing_count == 3'd0) & m_ready);
 
   always_ff @(posedge port_clk) begin
     if (rst) begin
@@ -542,19 +572,19 @@ module ecc_port_gather #(
       landing_write <= '0;
     end else begin
       if (landing_push) begin
-        landing_write <= next_index(landing_write);
+        landing_write <= landing_write + 2'd1;
       end
       if (landing_pop) begin
-        landing_read <= next_index(landing_read);
+        landing_read <= landing_read + 2'd1;
       end
       if (landing_push != landing_pop) begin
-        landing_count <= landing_push ? landing_count + 2'd1 : landing_count - 2'd1;
+        landing_count <= landing_push ? landing_count + 3'd1 : landing_count - 3'd1;
       end
     end
   end
 
   always_ff @(posedge port_clk) begin
-    for (int entry = 0; entry < 3; entry++) begin
+    for (int entry = 0; entry < 4; entry++) begin
       if (landing_push && landing_write == 2'(entry)) begin
         landing[entry] <= arriving;
       end
@@ -563,14 +593,14 @@ module ecc_port_gather #(
 
   always_comb begin
     out_beat = arriving;
-    for (int entry = 0; entry < 3; entry++) begin
-      if (landing_count != 2'd0 && landing_read == 2'(entry)) begin
+    for (int entry = 0; entry < 4; entry++) begin
+      if (landing_count != 3'd0 && landing_read == 2'(entry)) begin
         out_beat = landing[entry];
       end
     end
   end
 
-  assign m_valid = (landing_count != 2'd0) | stage2_valid;
+  assign m_valid = (landing_count != 3'd0) | stage2_valid;
   assign {m_id, m_user, m_last, m_data} = out_beat;
 
   // FRAME CLOSE
@@ -628,7 +658,7 @@ module ecc_port_gather #(
     end
   end
 
-  assign idle = ~active & ~stage1_valid & ~stage2_valid & (landing_count == 2'd0) & ~counting
+  assign idle = ~active & ~stage1_valid & ~wait_valid & ~stage2_valid & (landing_count == 3'd0) & ~counting
               & ~status_leaves;
 
   // CHECKS

@@ -32,14 +32,20 @@ module ecc_syndrome_queue #(
 );
 
   // ROOT CLOCK GATE
+  // The enable comes straight from a flop, because the gate is clocked well
+  // before the queue's registers. The arbiter runs on the free clock, so a
+  // grant is known a cycle ahead and opens the gate for the write.
   logic queue_clk;
-  logic gate_enable;
+  logic gate_open;
+  logic [7:0] grant_next;
 
-  assign gate_enable = rst | bist_active | (|syn_valid) | ~idle;
+  always_ff @(posedge clk) begin
+    gate_open <= rst | bist_active | (grant_next != 8'd0) | ~idle;
+  end
 
   clock_gate u_root_gate (
     .clk         (clk),
-    .enable      (gate_enable),
+    .enable      (gate_open),
     .test_enable (scan_en),
     .gated_clk   (queue_clk)
   );
@@ -55,7 +61,6 @@ module ecc_syndrome_queue #(
   logic [7:0] request;
   logic [7:0] request_high;
   logic [7:0] request_from;
-  logic [7:0] grant_next;
   logic       write;
 
   assign request = syn_valid & ~grant;
@@ -63,7 +68,7 @@ module ecc_syndrome_queue #(
   assign request_from = (request_high != 8'd0) ? request_high : request;
   assign grant_next = request_from & (~request_from + 8'd1);
 
-  always_ff @(posedge queue_clk) begin
+  always_ff @(posedge clk) begin
     if (rst) begin
       grant <= '0;
       grant_lane <= '0;
@@ -91,6 +96,8 @@ module ecc_syndrome_queue #(
   logic [6:0]   read_pointer;
   logic         read_pending;
   logic         out_valid;
+  logic [NUM_DECODERS-1:0] offer;
+  logic [NUM_DECODERS-1:0] offer_next;
   logic         take;
   logic         bypass;
   logic         store;
@@ -107,7 +114,7 @@ module ecc_syndrome_queue #(
   // A vector that finds the queue empty and the offer register free goes
   // straight into that register and never touches the macros. The macro
   // enables come from local registers only, not from the decoders' ready.
-  assign take = out_valid & (dec_ready != '0);
+  assign take = (offer & dec_ready) != '0;
   assign bypass = write & (read_pointer == write_pointer) & ~read_pending & ~out_valid;
   assign store = write & ~bypass;
 
@@ -142,6 +149,7 @@ module ecc_syndrome_queue #(
       read_pointer <= '0;
       read_pending <= 1'b0;
       out_valid <= 1'b0;
+      offer <= '0;
     end else begin
       if (read) begin
         read_pointer <= read_pointer + 7'd1;
@@ -152,6 +160,7 @@ module ecc_syndrome_queue #(
       end else if (take) begin
         out_valid <= 1'b0;
       end
+      offer <= offer_next;
     end
   end
 
@@ -172,6 +181,43 @@ module ecc_syndrome_queue #(
     end
   end
 
+  // BIST PORT
+  // The broadcast test inputs are registered once more in the queue, so that
+  // the select of the wrappers' muxes is a local net. The test then runs one
+  // cycle behind the BIST's own registers.
+  logic       test_sel;
+  logic       test_wen;
+  logic       test_ren;
+  logic [5:0] test_addr;
+  logic       test_data;
+  logic       test_check;
+  logic       test_expect;
+  logic       test_clear;
+
+  always_ff @(posedge queue_clk) begin
+    if (rst) begin
+      test_sel <= 1'b0;
+      test_wen <= 1'b0;
+      test_ren <= 1'b0;
+      test_check <= 1'b0;
+      test_clear <= 1'b1;
+    end else begin
+      test_sel <= bist_sel;
+      test_wen <= bist_wen;
+      test_ren <= bist_ren;
+      test_check <= bist_check;
+      test_clear <= bist_clear;
+    end
+  end
+
+  always_ff @(posedge queue_clk) begin
+    if (bist_sel) begin
+      test_addr <= bist_addr;
+      test_data <= bist_data;
+      test_expect <= bist_expect;
+    end
+  end
+
   // MACROS
   sram_2p_64x64 u_mem0 (
     .clk         (queue_clk),
@@ -181,14 +227,14 @@ module ecc_syndrome_queue #(
     .ren         (read),
     .raddr       (read_pointer[5:0]),
     .rdata       (read_vector[63:0]),
-    .bist_sel    (bist_sel),
-    .bist_wen    (bist_wen),
-    .bist_ren    (bist_ren),
-    .bist_addr   (bist_addr),
-    .bist_data   (bist_data),
-    .bist_check  (bist_check),
-    .bist_expect (bist_expect),
-    .bist_clear  (bist_clear),
+    .bist_sel    (test_sel),
+    .bist_wen    (test_wen),
+    .bist_ren    (test_ren),
+    .bist_addr   (test_addr),
+    .bist_data   (test_data),
+    .bist_check  (test_check),
+    .bist_expect (test_expect),
+    .bist_clear  (test_clear),
     .bist_fail   (bist_fail[0])
   );
 
@@ -200,14 +246,14 @@ module ecc_syndrome_queue #(
     .ren         (read),
     .raddr       (read_pointer[5:0]),
     .rdata       (read_vector[127:64]),
-    .bist_sel    (bist_sel),
-    .bist_wen    (bist_wen),
-    .bist_ren    (bist_ren),
-    .bist_addr   (bist_addr),
-    .bist_data   (bist_data),
-    .bist_check  (bist_check),
-    .bist_expect (bist_expect),
-    .bist_clear  (bist_clear),
+    .bist_sel    (test_sel),
+    .bist_wen    (test_wen),
+    .bist_ren    (test_ren),
+    .bist_addr   (test_addr),
+    .bist_data   (test_data),
+    .bist_check  (test_check),
+    .bist_expect (test_expect),
+    .bist_clear  (test_clear),
     .bist_fail   (bist_fail[1])
   );
 
@@ -219,28 +265,39 @@ module ecc_syndrome_queue #(
     .ren         (read),
     .raddr       (read_pointer[5:0]),
     .rdata       (read_vector[191:128]),
-    .bist_sel    (bist_sel),
-    .bist_wen    (bist_wen),
-    .bist_ren    (bist_ren),
-    .bist_addr   (bist_addr),
-    .bist_data   (bist_data),
-    .bist_check  (bist_check),
-    .bist_expect (bist_expect),
-    .bist_clear  (bist_clear),
+    .bist_sel    (test_sel),
+    .bist_wen    (test_wen),
+    .bist_ren    (test_ren),
+    .bist_addr   (test_addr),
+    .bist_data   (test_data),
+    .bist_check  (test_check),
+    .bist_expect (test_expect),
+    .bist_clear  (test_clear),
     .bist_fail   (bist_fail[2])
   );
 
   // DECODER OFFER
-  // The oldest entry goes to the lowest-numbered decoder that is ready.
+  // The offer is registered, because dec_valid wakes the decoder's root gate.
+  // The entry in the offer register goes to the lowest-numbered decoder that
+  // was ready in the cycle before, leaving out the one that takes an entry
+  // in that cycle. A decoder that is no longer ready lets the offer move on.
+  logic [NUM_DECODERS-1:0] offer_from;
+  logic                    holding;
+
+  assign holding = read_pending | bypass | (out_valid & ~take);
+  assign offer_from = dec_ready & ~offer;
+
   always_comb begin
-    dec_valid = '0;
+    offer_next = '0;
     for (int d = NUM_DECODERS - 1; d >= 0; d--) begin
-      if (out_valid && dec_ready[d]) begin
-        dec_valid = '0;
-        dec_valid[d] = 1'b1;
+      if (holding && offer_from[d]) begin
+        offer_next = '0;
+        offer_next[d] = 1'b1;
       end
     end
   end
+
+  assign dec_valid = offer;
 
   assign idle = (read_pointer == write_pointer) & ~read_pending & ~out_valid & ~write;
 

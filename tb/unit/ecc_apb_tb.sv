@@ -343,6 +343,38 @@ module ecc_apb_tb;
     write_expect(12'h00c, 32'h0000_0000, 1'b0);
     read_expect(12'h100, 32'd302, 1'b0);
 
+    // A count that carries into its high half is read whole. The bits
+    // counter is set just below a carry and counts 62 every other cycle
+    // while a snapshot is taken. The start value and the cycle of the
+    // SNAPSHOT write move from round to round, so that some round takes the
+    // snapshot while a carry is pending.
+    $display("counter carry");
+    for (int round = 0; round < 40; round++) begin
+      logic [31:0] start;
+      logic [31:0] value;
+      logic        error;
+      @(negedge clk);
+      start = {16'h0123 + 16'(round), 16'hFFFF - 16'(62 * (round / 3))};
+      dut.count_high[20] = start[31:16];
+      dut.count_low[20] = start[15:0];
+      fork
+        begin
+          for (int i = 0; i < 60; i++) begin
+            pulse_events(8'h00, 8'h00, 2'b00, 2'b11, 2'b00, 8'h00, {5'd31, 5'd31});
+          end
+        end
+        begin
+          core_cycles(round % 3);
+          write_expect(12'h00c, 32'h0000_0000, 1'b0);
+        end
+      join
+      apb_read(12'h150, value, error);
+      if (value < start || value > start + 32'(60 * 62) || (value - start) % 62 != 0) begin
+        errors++;
+        $display("MISMATCH snapshot across a carry: 0x%08h from 0x%08h", value, start);
+      end
+    end
+
     // BIST start
     $display("bist");
     core_quiet = 1'b0;
@@ -497,7 +529,7 @@ module ecc_apb_tb;
     expect_equal("lane_enable default after apb reset", 32'(lane_enable), 32'hff);
     expect_equal("decoder_enable default after apb reset", 32'(decoder_enable), 32'h3);
     expect_equal("bist_abort released", 32'(bist_abort), 32'd0);
-    expect_equal("counters kept in apb reset", 32'(dut.count[4]), 32'd1);
+    expect_equal("counters kept in apb reset", {dut.count_high[4], dut.count_low[4]}, 32'd1);
     write_expect(12'h00c, 32'h0000_0000, 1'b0);
     read_expect(12'h110, 32'd1, 1'b0);
 

@@ -187,7 +187,8 @@ module ecc_port_gather_tb;
 
   // LANE MODELS
   // Up to three frames a lane, in arrival order. A read is refused one cycle
-  // in four, as a row write would refuse it.
+  // in four, as a lane refuses it before a row write, and its data comes
+  // three cycles after the request.
   int  lane_queue [4][$];           // frames in the buffer, oldest first
   int  lane_pending [4][$];         // frames still to arrive
   int  lane_seq [4];
@@ -195,19 +196,23 @@ module ecc_port_gather_tb;
   int  decode_jobs [$];
   bit  read_pipe1 [4];
   int  read_row1 [4];
+  bit  read_pipe2 [4];
+  int  read_row2 [4];
   int  refuse_percent = 25;
   int  arrival_percent = 12;
 
   logic [3:0] refuse = '0;
-  assign rd_gnt = rd_req & ~refuse;
+  assign rd_gnt = ~refuse;
 
   always @(posedge clk) begin
     for (int i = 0; i < 4; i++) begin
       read_pipe1[i] <= rd_req[i] & rd_gnt[i];
       read_row1[i] <= int'(rd_row[7*i +: 7]);
-      rd_data_valid[i] <= read_pipe1[i];
-      if (read_pipe1[i]) begin
-        rd_data[128*i +: 128] <= stored[lane_queue[i][0]][read_row1[i]];
+      read_pipe2[i] <= read_pipe1[i];
+      read_row2[i] <= read_row1[i];
+      rd_data_valid[i] <= read_pipe2[i];
+      if (read_pipe2[i]) begin
+        rd_data[128*i +: 128] <= stored[lane_queue[i][0]][read_row2[i]];
       end
     end
   end
@@ -404,9 +409,12 @@ module ecc_port_gather_tb;
     verdict_gap_max = 0;
     add_frame(2, 1, 0);
     wait_drained(1, 2000);
+    // Here the head frame appears one cycle before its first verdict, so the
+    // port's root gate opens one cycle late and the frame starts one cycle
+    // later than it would behind a head frame that was already waiting.
     latency = first_out_time - first_verdict_time;
-    check(latency == 3, $sformatf("gather latency %0d cycles", latency));
-    check(status_time - last_verdict_time == 4,
+    check(latency == 5, $sformatf("gather latency %0d cycles", latency));
+    check(status_time - last_verdict_time == 6,
           $sformatf("status beat %0d cycles after row 67's verdict", status_time - last_verdict_time));
 
     // Mixed traffic: four lanes, two decoders in parallel, verdicts of the

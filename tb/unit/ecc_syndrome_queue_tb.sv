@@ -73,14 +73,22 @@ module ecc_syndrome_queue_tb;
   int           first_valid = -1;
 
   bit granted [8];
+  int busy_left [Decoders];
+  int drop_percent = 0;
+  logic [Decoders-1:0] last_ready = '0;
+  logic [Decoders-1:0] last_valid = '0;
 
   always @(negedge clk) begin
     if (!rst) begin
       for (int lane = 0; lane < 8; lane++) begin
         if (granted[lane]) syn_valid[lane] = 1'b0;
       end
+      // A decoder stays ready until it takes an entry and is then busy for
+      // a while, longer at a lower ready_percent. Now and then a free one
+      // drops its ready for a cycle, as a disable would.
       for (int d = 0; d < Decoders; d++) begin
-        dec_ready[d] = ($urandom_range(99) < ready_percent);
+        if (busy_left[d] > 0) busy_left[d]--;
+        dec_ready[d] = (ready_percent > 0) && (busy_left[d] == 0) && ($urandom_range(99) >= drop_percent);
       end
       for (int lane = 0; lane < 8; lane++) begin
         if (offering && !syn_valid[lane] && $urandom_range(99) < offer_percent) begin
@@ -106,20 +114,30 @@ module ecc_syndrome_queue_tb;
           check(!syn_grant[lane], "grant without a vector");
         end
       end
+      // The offer goes to the lowest-numbered decoder that was ready in the
+      // cycle before and was not offered then. An entry moves when the
+      // decoder that it is offered to is ready.
+      check($countones(dec_valid) <= 1, "offer to more than one decoder");
       for (int d = 0; d < Decoders; d++) begin
-        bit lower_ready;
-        lower_ready = 1'b0;
-        for (int e = 0; e < d; e++) lower_ready = lower_ready | dec_ready[e];
+        bit lower_free;
+        lower_free = 1'b0;
+        for (int e = 0; e < d; e++) lower_free = lower_free | (last_ready[e] & ~last_valid[e]);
         if (dec_valid[d]) begin
-          check(dec_ready[d] && !lower_ready, "offer to a decoder that is not the lowest ready");
+          check(last_ready[d] && !last_valid[d] && !lower_free,
+                "offer to a decoder that is not the lowest ready");
+        end
+        if (dec_valid[d] && dec_ready[d]) begin
           check(expected.size() > 0, "offer from an empty queue");
           if (expected.size() > 0) begin
             check({dec_vector, dec_lane, dec_slot} == expected.pop_front(), "entry out of order");
           end
           taken++;
           if (first_valid < 0) first_valid = int'($time);
+          busy_left[d] = 1 + $urandom_range((100 - ready_percent) / 4);
         end
       end
+      last_ready = dec_ready;
+      last_valid = dec_valid;
     end
   end
 
@@ -170,6 +188,7 @@ module ecc_syndrome_queue_tb;
     check(wait_max <= 8, $sformatf("a lane waited %0d cycles among eight", wait_max));
 
     $display("case: random traffic");
+    drop_percent = 5;
     offering = 1'b1;
     offer_percent = 2;
     ready_percent = 30;
