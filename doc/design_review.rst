@@ -87,7 +87,7 @@ test or run that covers it. Run names are those of the top-level testbench
      - The root count is compared with the register length L from the key equation's control counter, not with the locator's degree.
      - model self-test; bench run ``test=directed`` (that syndrome vector)
    * - S5
-     - Sixteen scan chains balanced within 10% cannot keep to one clock domain each, because ``apb_pclk`` has about 100 flops against about 1,010 a chain.
+     - Sixteen scan chains balanced within 10% cannot keep to one clock domain each, because ``apb_pclk`` has about 100 flops against about 1,140 a chain.
      - low
      - Fifteen balanced chains on ``clk`` and one chain for ``apb_pclk``.
      - floorplan check script (chain count, domain and balance)

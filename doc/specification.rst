@@ -695,7 +695,7 @@ Test
   stitched by location after global placement into 16 chains (``scan_in[15:0]``
   to ``scan_out[15:0]``). Chains do not cross clock domains, and no chain ends
   on a synchronizer's first stage.
-- Fifteen chains hold the flops of ``clk``, balanced within 10% (about 1,010
+- Fifteen chains hold the flops of ``clk``, balanced within 10% (about 1,140
   flops each). The sixteenth holds the flops of ``apb_pclk`` alone (about 100).
   Sixteen chains balanced within 10% and no chain across domains cannot both
   hold with so few APB flops, and the domain rule is the one that matters for
