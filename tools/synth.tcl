@@ -45,7 +45,9 @@ read_sdc -read_dir /opt/signoff [file normalize constraints/func.sdc]
 set_false_path -setup -from [get_ports scan_en]
 
 # BUILD
-synthesize -effort medium
+# The stages and hints guide the equivalence checker; they leave the netlist as it is.
+synthesize -effort medium -stages $out_dir/stages
+write_hints $out_dir/hints
 report_results > $out_dir/results.rpt
 report_cell_usage > $out_dir/cell_usage.rpt
 report_checks -path_count 20 > $out_dir/paths.rpt
