@@ -7,15 +7,31 @@ NETLIST ?= $(BUILD)/synth/$(DESIGN).v
 FLOW = $(BUILD)/flow
 FLOW_ENV = FLOW_BUILD=$(FLOW) FLOW_NETLIST=$(NETLIST)
 FLOW_COMMON = flow/common.tcl flow/$(DESIGN)/setup.tcl constraints/func.sdc $(wildcard tools/hooks/*.tcl)
+PLATFORM = $(FLOW_HOME)/platforms/asap7
+SIGNOFF_JOBS = 4
 
-.PHONY: ci synth counts floorplan pdn place cts route picture early check-floorplan power-sources versions
+.PHONY: ci signoff synth counts floorplan pdn place cts route eco final gds views lef liberty netlist spef sdc \
+	picture early check-floorplan check-flow equiv power-sources versions
 
 # CONTINUOUS INTEGRATION
 ci:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench
-	$(MAKE) route
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci
+	$(MAKE) final
+	$(MAKE) check-flow
 	$(MAKE) early
+	$(MAKE) equiv
 	$(MAKE) check-floorplan
+
+# SIGN-OFF
+# Every stage is built again from the sources. The project's own scripts run
+# even when the command fails, and any failure fails the target.
+signoff:
+	rm -rf $(BUILD)/synth $(FLOW)
+	$(MAKE) gds views
+	status=0; \
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$(DESIGN) || status=1; \
+	$(MAKE) -k scan-sim power-figures ir-map reset-xcheck own-figures || status=1; \
+	exit $$status
 
 # SYNTHESIS
 synth: $(NETLIST)
@@ -34,6 +50,8 @@ pdn: $(FLOW)/pdn/$(DESIGN).odb
 place: $(FLOW)/place/$(DESIGN).odb
 cts: $(FLOW)/clock/$(DESIGN).odb
 route: $(FLOW)/route/$(DESIGN).odb
+eco: $(FLOW)/eco/$(DESIGN).odb
+final: $(FLOW)/final/$(DESIGN).odb
 
 $(FLOW)/floorplan/$(DESIGN).odb: $(NETLIST) $(FLOW_COMMON) flow/$(DESIGN)/floorplan.tcl flow/$(DESIGN)/pins.tcl
 	mkdir -p $(@D)
@@ -58,19 +76,71 @@ $(FLOW)/route/$(DESIGN).odb: $(FLOW)/clock/$(DESIGN).odb $(FLOW_COMMON) flow/$(D
 	$(FLOW_ENV) $(LAYOUT) flow/$(DESIGN)/route.tcl > $(@D)/route.log 2>&1 || (tail -20 $(@D)/route.log; exit 1)
 	head -3 $(@D)/timing.rpt
 
-# CHECKS AND VIEWS
+$(FLOW)/eco/$(DESIGN).odb: $(FLOW)/route/$(DESIGN).odb $(FLOW_COMMON) flow/$(DESIGN)/eco.tcl
+	mkdir -p $(@D)
+	$(FLOW_ENV) $(LAYOUT) flow/$(DESIGN)/eco.tcl > $(@D)/eco.log 2>&1 || (tail -20 $(@D)/eco.log; exit 1)
+	head -3 $(@D)/before.rpt $(@D)/timing.rpt
+
+$(FLOW)/final/$(DESIGN).odb: $(FLOW)/eco/$(DESIGN).odb $(FLOW_COMMON) flow/$(DESIGN)/final.tcl
+	mkdir -p $(@D)
+	$(FLOW_ENV) $(LAYOUT) flow/$(DESIGN)/final.tcl > $(@D)/final.log 2>&1 || (tail -20 $(@D)/final.log; exit 1)
+	head -3 $(@D)/timing.rpt
+
+# HAND-OFF VIEWS
+# The timing models are written one corner a session.
+VIEWS = $(FLOW)/views
+GDS = $(FLOW)/final/$(DESIGN).gds
+GDS_LEFS = $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+	$(PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM)/lef/fakeram_256x64.lef $(PLATFORM)/lef/fakeregfile_64x64.lef
+GDS_CELLS = $(PLATFORM)/gds/asap7sc7p5t_28_R_220121a.gds $(PLATFORM)/gds/asap7sc7p5t_28_SL_220121a.gds
+# The kit's SRAM stand-ins have no layout and stay empty cells.
+GDS_EMPTY = fake(ram|regfile)_.*
+VIEW_ENV = $(FLOW_ENV) $(LAYOUT) flow/$(DESIGN)/views.tcl
+
+gds: $(GDS)
+views: gds lef liberty netlist spef sdc
+lef: $(VIEWS)/$(DESIGN).lef
+liberty: $(VIEWS)/$(DESIGN)_slow.lib $(VIEWS)/$(DESIGN)_fast.lib
+netlist: $(VIEWS)/$(DESIGN).v
+spef: $(VIEWS)/$(DESIGN)_slow.spef $(VIEWS)/$(DESIGN)_fast.spef
+sdc: $(VIEWS)/$(DESIGN).sdc
+
+$(GDS): $(FLOW)/final/$(DESIGN).odb flow/stream_gds.py
+	python3 flow/stream_gds.py --def $(FLOW)/final/$(DESIGN).def --out $@ --top $(DESIGN) \
+		--tech $(PLATFORM)/KLayout/asap7.lyt $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_CELLS)) \
+		--allow-empty '$(GDS_EMPTY)' > $(FLOW)/final/gds.log 2>&1 || (tail -20 $(FLOW)/final/gds.log; exit 1)
+	tail -1 $(FLOW)/final/gds.log
+
+$(VIEWS)/$(DESIGN)_slow.lib $(VIEWS)/$(DESIGN)_slow.spef $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).sdc $(VIEWS)/$(DESIGN).v &: \
+		$(FLOW)/final/$(DESIGN).odb $(FLOW_COMMON) flow/$(DESIGN)/views.tcl
+	mkdir -p $(VIEWS)
+	VIEW_CORNER=slow $(VIEW_ENV) > $(VIEWS)/slow.log 2>&1 || (tail -20 $(VIEWS)/slow.log; exit 1)
+
+$(VIEWS)/$(DESIGN)_fast.lib $(VIEWS)/$(DESIGN)_fast.spef &: $(FLOW)/final/$(DESIGN).odb $(FLOW_COMMON) flow/$(DESIGN)/views.tcl
+	mkdir -p $(VIEWS)
+	VIEW_CORNER=fast $(VIEW_ENV) > $(VIEWS)/fast.log 2>&1 || (tail -20 $(VIEWS)/fast.log; exit 1)
+
+# CHECKS
 CHECK_DEF ?= $(FLOW)/place/$(DESIGN).def
 
 check-floorplan: $(FLOW)/place/$(DESIGN).odb
 	CHECK_FLOORPLAN_DEF=$(FLOW)/floorplan/$(DESIGN).def CHECK_DEF=$(CHECK_DEF) \
 		$(LAYOUT) scripts/check_floorplan.tcl > $(CHECK_DEF:.def=.check.log) 2>&1; \
-		status=$$?; grep -E "^(pass|FAIL|SUMMARY|chain|lane band)" $(CHECK_DEF:.def=.check.log); exit $$status
+		status=$$?; grep -E "^(pass|pending|FAIL|SUMMARY|lane band|west column|apb_pclk)" $(CHECK_DEF:.def=.check.log); exit $$status
+
+FLOW_REPORTS ?= $(FLOW)/final
+
+check-flow: $(FLOW)/final/$(DESIGN).odb
+	python3 scripts/check_flow.py --reports $(FLOW_REPORTS) --pending signoff/pending --design $(DESIGN)
+
+early: $(FLOW)/place/$(DESIGN).odb
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --early $(FLOW)/place/$(DESIGN).def --out $(BUILD)/signoff/early
+
+equiv: $(FLOW)/final/$(DESIGN).odb
+	$(EQUIVALENCE) $(BUILD)/equiv $(DESIGN) $(BUILD)/synth/hints $(FLOW)/final/$(DESIGN).v $(RTL_FILES)
 
 power-sources: $(FLOW)/pdn/$(DESIGN).odb
 	$(FLOW_ENV) $(LAYOUT) scripts/power_sources.tcl
-
-early: $(FLOW)/place/$(DESIGN).odb
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) --early $(FLOW)/place/$(DESIGN).def
 
 picture: $(BUILD)/picture/$(DESIGN)_place.png
 
@@ -81,3 +151,5 @@ $(BUILD)/picture/$(DESIGN)_place.png: $(FLOW)/place/$(DESIGN).odb flow/picture.t
 
 versions:
 	$(TOOL_VERSIONS)
+
+include scripts/checks.mk

@@ -33,7 +33,11 @@ if {![info exists ::flow_scan_free] || !$::flow_scan_free} {
 }
 
 # BOUNDARY
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# Timing models are written without the input driver, which would be counted
+# into every arc of the model; the parent's own drivers take its place.
+if {![info exists ::flow_without_drivers] || !$::flow_without_drivers} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 source /opt/signoff/sdc.tcl

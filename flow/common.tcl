@@ -62,6 +62,7 @@ proc report_stage {stage} {
     report_checks -path_delay max -group_path_count 20 -format end -digits 1 >> $file
     report_checks -path_delay max -group_path_count 5 -fields {fanout capacitance slew} -digits 1 >> $file
     report_checks -path_delay max -group_path_count 200 -endpoint_path_count 1 -digits 1 > $build_dir/$stage/paths.rpt
+    report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
     report_design_area >> $file
     set cells 0
     set slvt 0

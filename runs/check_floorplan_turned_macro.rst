@@ -49,3 +49,35 @@ Not covered
 
 Only the orientation rule was faulted. The other rules (pin sides, halos, M7
 stripes, chains) were not given a bad input of their own.
+
+Rerun after the rule changes
+----------------------------
+
+The chain balance now holds only the fifteen chains of ``clk`` (the APB
+clock's one chain is printed and exempt), the north band rule became the
+decoders' region rule (the band less its 40 um west column), and a rule with a
+key passes as pending while ``signoff/pending`` lists that key. We made the
+same one-line change to the placed DEF of the ``make ci`` run from a clean
+build and ran the check again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - placed DEF
+     - turned macro
+   * - lane 2 lo orientation
+     - ``pass: lane 2 lo orientation MY (MY wanted)``
+     - ``FAIL: lane 2 lo orientation R0 (MY wanted)``
+   * - decoders' region at 60% or less
+     - pending, 61.0% (``floorplan_decoders_region``)
+     - pending, 61.0%
+   * - clk chains balanced within 10%
+     - pass, 1,138 to 1,143 flops
+     - pass, 1,138 to 1,143 flops
+   * - exit status
+     - 0
+     - 1 (1 failed)
+
+The turned macro is again the one failure. The new chain rule and the pending
+key were not given a bad input of their own.

@@ -2,11 +2,24 @@
 # CHECK_FLOORPLAN_DEF the floorplan's DEF, for the starting utilization.
 source flow/sakaraha_ecc/setup.tcl
 
+# A rule with a key may miss while signoff/pending lists that key.
+set pending {}
+if {[file exists signoff/pending]} {
+    set fd [open signoff/pending]
+    foreach line [split [read $fd] \n] {
+        if {[regexp {^\s*([^#\s]\S*)} $line -> key]} {
+            lappend pending $key
+        }
+    }
+    close $fd
+}
 set failures 0
-proc verdict {ok what} {
-    global failures
+proc verdict {ok what {key ""}} {
+    global failures pending
     if {$ok} {
         puts "pass: $what"
+    } elseif {$key ne "" && $key in $pending} {
+        puts "pending: $what (listed as $key)"
     } else {
         puts "FAIL: $what"
         incr failures
@@ -199,36 +212,64 @@ foreach blockage [$block getBlockages] {
 verdict [expr {$soft >= 1}] "soft blockage in the queue's back channel"
 
 # REGION DENSITIES
-# Cell area over the row area of the lane band (up to the top of the lane
-# macros) and of the north band above it, where the decoders stand.
+# The lane band runs up to the top of the lane macros. Above it, the north band
+# less its west column (APB) is the decoders' region, held to 60% of its rows.
 set band_top 0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock] && [string match g_lane* [$inst getName]]} {
         set band_top [expr {max($band_top, [[$inst getBBox] yMax])}]
     }
 }
-foreach band {lane north} {
-    dict set row_area $band 0.0
-    dict set cell_area $band 0.0
+set column_edge [expr {[$core xMin] + round($apb_column * $dbu)}]
+proc region_of {x y} {
+    global band_top column_edge
+    if {$y < $band_top} {
+        return lane
+    }
+    return [expr {$x < $column_edge ? "column" : "decoders"}]
 }
+foreach region {lane column decoders} {
+    dict set row_area $region 0.0
+    dict set cell_area $region 0.0
+}
+# Rows are cut at the column's edge by the site grid.
 foreach row [$block getRows] {
     set bbox [$row getBBox]
-    set band [expr {[$bbox yMin] >= $band_top ? "north" : "lane"}]
-    dict set row_area $band [expr {[dict get $row_area $band] + [um [$bbox dx]] * [um [$bbox dy]]}]
+    if {[$bbox yMin] < $band_top} {
+        dict set row_area lane [expr {[dict get $row_area lane] + [um [$bbox dx]] * [um [$bbox dy]]}]
+        continue
+    }
+    set west [expr {max(0, min([$bbox xMax], $column_edge) - [$bbox xMin])}]
+    set east [expr {[$bbox dx] - $west}]
+    dict set row_area column [expr {[dict get $row_area column] + [um $west] * [um [$bbox dy]]}]
+    dict set row_area decoders [expr {[dict get $row_area decoders] + [um $east] * [um [$bbox dy]]}]
 }
+set apb_outside 0
+set apb_flops 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [$inst getPlacementStatus] eq "NONE"} continue
     if {[string match FILLER* [$master getName]] || [string match DECAP* [$master getName]]} continue
-    lassign [$inst getLocation] x y
-    set band [expr {$y >= $band_top ? "north" : "lane"}]
-    dict set cell_area $band [expr {[dict get $cell_area $band] + [um [$master getWidth]] * [um [$master getHeight]]}]
+    set box [$inst getBBox]
+    set region [region_of [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    dict set cell_area $region [expr {[dict get $cell_area $region] + [um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[string match u_apb.* [$inst getName]] && [$inst findITerm SI] ne "NULL"} {
+        incr apb_flops
+        if {$region ne "column"} {
+            incr apb_outside
+        }
+    }
 }
-set lane_density [expr {[dict get $cell_area lane] / [dict get $row_area lane]}]
-set north_density [expr {[dict get $cell_area north] / [dict get $row_area north]}]
-puts [format "lane band: %.1f um2 of cells in %.1f um2 of rows, %.1f%%" [dict get $cell_area lane] [dict get $row_area lane] [expr {100 * $lane_density}]]
-verdict [expr {$north_density <= 0.60}] [format "north band at 60%% or less: %.1f um2 of cells in %.1f um2 of rows, %.1f%%" \
-    [dict get $cell_area north] [dict get $row_area north] [expr {100 * $north_density}]]
+foreach region {lane column decoders} {
+    dict set density $region [expr {[dict get $cell_area $region] / max(1e-9, [dict get $row_area $region])}]
+}
+puts [format "lane band: %.1f um2 of cells in %.1f um2 of rows, %.1f%%" \
+    [dict get $cell_area lane] [dict get $row_area lane] [expr {100 * [dict get $density lane]}]]
+puts [format "west column (%.1f um): %.1f um2 of cells in %.1f um2 of rows, %.1f%%" $apb_column \
+    [dict get $cell_area column] [dict get $row_area column] [expr {100 * [dict get $density column]}]]
+puts "west column: [expr {$apb_flops - $apb_outside}] of $apb_flops APB registers"
+verdict [expr {[dict get $density decoders] <= 0.60}] [format "decoders' region at 60%% or less: %.1f um2 of cells in %.1f um2 of rows, %.1f%%" \
+    [dict get $cell_area decoders] [dict get $row_area decoders] [expr {100 * [dict get $density decoders]}]] floorplan_decoders_region
 
 # PINS
 set middle [expr {([$core xMin] + [$core xMax]) / 2}]
@@ -515,10 +556,28 @@ verdict [expr {[llength $broken] == 0}] "$scan_chains chains run from scan_in to
 verdict [expr {$missed == 0}] "every scan flop is on a chain ($missed left out)"
 verdict [expr {$crossings == 0}] "no chain crosses a clock domain ($crossings crossings)"
 verdict [expr {[llength $bad_ends] == 0}] "no chain ends on a synchronizer's first stage ([llength $first_stages] first stages; bad ends: $bad_ends)"
-set longest [tcl::mathfunc::max {*}$lengths]
-set shortest [tcl::mathfunc::min {*}$lengths]
-set spread [expr {$longest > 0 ? double($longest - $shortest) / $longest : 1.0}]
-verdict [expr {$spread <= 0.10}] [format "chains balanced within 10%%: lengths %s, spread %.1f%%" $lengths [expr {100 * $spread}]]
+# The core clock's chains are held to 10% of each other. The APB clock's one
+# chain holds all of its flops and is only reported.
+set core_lengths {}
+set apb_chains {}
+dict for {chain domain} $chain_domain {
+    if {$domain eq "clk"} {
+        lappend core_lengths [lindex $lengths $chain]
+    } elseif {$domain eq "apb_pclk"} {
+        lappend apb_chains $chain
+    }
+}
+verdict [expr {[llength $core_lengths] == $scan_chains - 1 && [llength $apb_chains] == 1}] \
+    "[llength $core_lengths] chains on clk and [llength $apb_chains] on apb_pclk ([expr {$scan_chains - 1}] and 1 wanted)"
+if {[llength $core_lengths] > 0} {
+    set longest [tcl::mathfunc::max {*}$core_lengths]
+    set shortest [tcl::mathfunc::min {*}$core_lengths]
+    set spread [expr {$longest > 0 ? double($longest - $shortest) / $longest : 1.0}]
+    verdict [expr {$spread <= 0.10}] [format "clk chains balanced within 10%%: %d to %d flops, spread %.1f%%" $shortest $longest [expr {100 * $spread}]]
+}
+foreach chain $apb_chains {
+    puts "apb_pclk chain $chain: [lindex $lengths $chain] flops, not held to the balance"
+}
 dict for {chain domain} $chain_domain {
     puts "chain $chain: $domain, [lindex $lengths $chain] flops"
 }

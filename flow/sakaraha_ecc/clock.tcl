@@ -48,24 +48,43 @@ proc leaf_nets {net} {
     }
     return $leaves
 }
+# Each macro gets a buffer of its own beside its clock pin, driven from the net
+# that feeds the nearest leaf buffer, so that it is clocked like a leaf. Hung
+# on the leaf net itself, the 25 fF pins at the far end of the halo slowed
+# that leaf's edge past the clock slew limit.
+set macro_buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_SL]
+set buffered [dict create]
 foreach pair $macro_clocks {
     lassign $pair term root
-    lassign [$term getAvgXY] found x y
-    set best $root
-    set distance inf
-    foreach leaf [leaf_nets $root] {
-        foreach driver [$leaf getITerms] {
-            if {![$driver isOutputSignal]} continue
-            lassign [$driver getAvgXY] found dx dy
-            set far [expr {abs($dx - $x) + abs($dy - $y)}]
-            if {$far < $distance} {
-                set distance $far
-                set best $leaf
+    set macro [$term getInst]
+    if {![dict exists $buffered [$macro getName]]} {
+        lassign [$term getAvgXY] found x y
+        set feed $root
+        set distance inf
+        foreach leaf [leaf_nets $root] {
+            foreach driver [$leaf getITerms] {
+                if {![$driver isOutputSignal]} continue
+                lassign [$driver getAvgXY] found dx dy
+                set far [expr {abs($dx - $x) + abs($dy - $y)}]
+                if {$far < $distance} {
+                    set distance $far
+                    set feed [[[$driver getInst] findITerm A] getNet]
+                }
             }
         }
+        set index [dict size $buffered]
+        set buffer [odb::dbInst_create $block $macro_buffer clkbuf_macro_$index]
+        set net [odb::dbNet_create $block clknet_macro_$index]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect $feed
+        [$buffer findITerm Y] connect $net
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        dict set buffered [$macro getName] $net
     }
-    $term connect $best
+    $term connect [dict get $buffered [$macro getName]]
 }
+global_connect
 repair_clock_nets
 
 # TIMING REPAIR

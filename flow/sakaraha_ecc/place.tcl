@@ -212,6 +212,20 @@ place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer -corner_avoidan
 # PLACEMENT
 global_placement -timing_driven -routability_driven -density $place_density
 estimate_parasitics -placement
+
+# PORT BUFFERS
+# Every switching port gets a buffer of its own next to its pin, so that the
+# parent sees one known load and drive. test_mode is held by case analysis and
+# keeps its loads.
+buffer_ports
+# Repair later takes some port buffers out again to save a stage. Holding each
+# data port's own net keeps its buffer, which may still be resized.
+foreach port [$block getBTerms] {
+    set net [$port getNet]
+    if {$net ne "NULL" && [$port getSigType] eq "SIGNAL" && [$port getName] ni $clock_ports} {
+        $net setDoNotTouch 1
+    }
+}
 repair_design
 detailed_placement
 repair_timing -setup -repair_tns 100

@@ -50,6 +50,7 @@ set macro_pin_grid 0.048           ;# M4 track pitch; macro origins sit on it so
 set macro_gap 0.48                 ;# between macros that stand edge to edge, for the wires into pins near a corner
 set queue_channel 15.0             ;# logic channel beside the queue column
 set strip_min 20.0                 ;# lane pair logic strip
+set apb_column 40.0                ;# west end of the north band, where the APB registers stand
 set tap_distance 25.0              ;# the kit's rule is 30 um from a tap
 
 # M7 RESERVATION
@@ -74,4 +75,9 @@ set bump_pad 16.0                  ;# pad footprint fed as several points
 
 # PLACEMENT
 set place_density 0.60
+set clock_ports {clk apb_pclk}
 set scan_chains 16
+
+# ECO
+set eco_setup_margin 8             ;# ps on extracted parasitics; sign-off read up to 4.4 ps worse
+set eco_hold_margin 3

@@ -1,0 +1,73 @@
+Decoders' region density
+========================
+
+The specification keeps the decoders' region at 60% or less. The floorplan
+check now measures it from the placed cells: the north band (the rows above
+the lane macros) less its west column of 40 um, where the APB registers stand,
+with every placed cell but fillers and decaps counted where its centre lies.
+The column and the lane band are printed beside it. The check passes this
+rule as pending while ``signoff/pending`` lists ``floorplan_decoders_region``.
+
+On the placement of the flow with port buffers it reads:
+
+.. code-block:: text
+
+   lane band: 5853.9 um2 of cells in 10432.3 um2 of rows, 56.1%
+   west column (40.0 um): 1428.0 um2 of cells in 2324.7 um2 of rows, 61.4%
+   west column: 1302 of 1509 APB registers
+   FAIL: decoders' region at 60% or less: 8853.2 um2 of cells in 14547.7 um2 of rows, 60.9%
+
+Cause
+-----
+
+The placer spreads cells to one density over the whole core (it raises the
+0.60 asked for to 0.61, GPL-0302), and the design needs about 59% of all rows
+at placement. The north band as a whole is then near 60%, and no split of it
+can bring the decoders' part below the band's own figure unless the rest of
+the band is fuller. Registers show what else stands there: of the gathers'
+4,834 flops about 3,460 are in the north band, with 487 of the queue's 560 and
+some 800 of the lanes', while the output ports' flops are almost all in the
+lane band.
+
+Attempts
+--------
+
+Each was placed from the same netlist and read by the same check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - floorplan change
+     - decoders' region
+     - outcome
+   * - none (40 um column counted, no region)
+     - 60.6%, 60.9% on a later netlist
+     - 5 and 207 APB flops outside the column
+   * - APB registers held to a 20 um west column (inclusive region)
+     - 61.0%
+     - the placer kept other cells out of the region (49% full), and global
+       routing failed at the column's edge: 2,862 nets across 2,229 tracks,
+       10,881 overflow on 2,773 gcell edges (GRT-0116)
+   * - APB registers in a 40 um column
+     - 64.0%
+     - routed, but the flow's final setup slack fell from -8.2 to -36.2 ps
+   * - 20 um column and the queue's registers held to the lane band's middle gap
+     - 62.4%
+     - the region emptied its box of other cells too (lane band 54.6%)
+   * - a partial placement blockage of 55% over the decoders' region
+     - not placed
+     - the placer took the blockage as full and raised its target to 0.81
+
+We kept the floorplan without regions. The density stays a listed miss in
+``signoff/pending`` with its figure; on the netlist of the ``make ci`` run from
+a clean build (103,504 cells, die 300.24 x 150.12 um) it reads 61.0%. A fence of the decoders alone would clear
+the rule (their cells fill about 45% of the region) but would push the gathers
+and the queue into a lane band then over 75% full, which we judged worse for
+timing and routing than a region at 61%.
+
+Not checked
+-----------
+
+The density after the clock tree, hold repair and routing was not measured;
+the check reads the placed DEF. Routing of the run without regions ended with
+19 gcell edges over capacity and no router violation.

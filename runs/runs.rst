@@ -1,0 +1,112 @@
+Runs
+====
+
+Every layout run of the full design, at 678 ps, eight threads. Slack is in ps
+at the slow corner and hold at the fast corner, on the flow's own parasitics:
+placement and global-route estimates up to routing, extraction with the kit's
+rules from the ECO stage on. Overflow counts the global-route gcell edges over
+capacity at the routing stage. Area is the cell area of the last stage
+reached, with its share of the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - first layout of the full RTL
+     - routing
+     - -30.8
+     - -110.7
+     - 8.9
+     - 25 on 25 edges
+     - 0
+     - 71%
+     - "First layout of the full RTL"
+   * - same flow, RTL with the gather's change
+     - routing
+     - -22.3
+     - -86.9
+     - 10.4
+     - not kept
+     - 0
+     - 29,790 (71%)
+     -
+   * - ECO on extracted parasitics, final stage, GDS
+     - final
+     - -8.2
+     - -10.5
+     - 8.9
+     - not kept
+     - 0
+     - not kept
+     - "ECO stage and first sign-off timing"
+   * - APB registers in a 40 um west column
+     - final
+     - -36.2
+     - -3,920.0
+     - 6.7
+     - not kept
+     - 0
+     - not kept
+     - "Decoders' region density"
+   * - APB registers in a 20 um west column
+     - global route (GRT-0116)
+     - -72.3 (clock stage)
+     - -1,051.8
+     - 7.3
+     - 10,881 on 2,773 edges
+     -
+     -
+     - "Decoders' region density"
+   * - no APB column, port buffers, APB RTL change
+     - final
+     - 3.6
+     - 0.0
+     - 10.5
+     - 19 on 19 edges
+     - 0
+     - 29,677 (71%)
+     - "ECO stage and first sign-off timing"
+   * - a clock buffer for each SRAM
+     - final
+     - 2.9
+     - 0.0
+     - 11.2
+     - 8 on 7 edges
+     - 0
+     - 29,765 (71%)
+     - "ECO stage and first sign-off timing"
+   * - clock gates' test enables on scan_en
+     - final
+     - 3.0
+     - 0.0
+     - 9.9
+     - 12 on 11 edges
+     - 0
+     - 29,389 (70%)
+     -
+   * - port nets held dont-touch, supply nets too
+     - final
+     - 8.3
+     - 0.0
+     - 10.9
+     - 6 on 6 edges
+     - 0
+     - 30,344 (70%)
+     - "Flow check on a faulted database" (221,756 supply pins off their net)
+   * - port nets held dont-touch, signal ports only
+     - final
+     - 8.2
+     - 0.0
+     - 11.1
+     - 13 on 12 edges
+     - 0
+     - 30,328 (70%)
+     - the same figures again in ``make ci`` from a clean build (28 min 55 s)
