@@ -67,7 +67,8 @@
       "+test=apb_reset",
       "+test=registers",
       "+test=bist",
-      "+test=framing"
+      "+test=framing",
+      "+test=bist_fault +macro_fault=u_buf_lo,u_mem1"
     ]
   },
   "spec": "doc/specification.rst",

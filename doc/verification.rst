@@ -147,10 +147,12 @@ Results
 The figures below come from the eleven runs of ``design.json`` on the RTL as it
 stood when this note was written, with the testbench built in Verilator 5.046
 with the sign-off command's bench options and run from the project's root at
-the 0.678 ns period. Each run took at most 0.7 s of wall time, and all eleven
-together 5.4 s. The last sign-off run (``signoff run signoff/sakaraha_ecc.toml
---only lock,design,bench,mutants,coverage``) was made before the one-beat,
-stopped-port, idle and fault cases were added, and passed all ten runs it had.
+the 0.678 ns period. Each run took at most 1.1 s of wall time, and all eleven
+together 5.4 s. The last sign-off run of the testbench (``signoff run
+signoff/sakaraha_ecc.toml --only lock,design,bench,mutants,coverage``) was made
+on earlier RTL, before the one-beat, stopped-port, idle and fault cases were
+added, and passed all ten runs it had. No sign-off run has yet been made with
+the eleven runs.
 
 .. list-table::
    :header-rows: 1
@@ -229,8 +231,9 @@ Mutants
 The first run of the sign-off mutant check on this testbench drew 30 mutants
 over all modules and 20 in control logic. It caught 28 of the 30 and 17 of the
 20, which meets both bars, and five survived. Each survivor was answered with
-a case where a port can show it. To see each case fail, the mutation was made
-by hand in a scratch copy of the RTL, limited to the mutated instance through
+a case where a port can show it. The RTL has changed since that draw, but each
+mutated expression is still there. To see each case fail, the mutation was
+made by hand in a scratch copy of the current RTL, limited to the mutated instance through
 its ``LANE`` parameter (or a parameter added to the wrapper in that copy), with
 the RTL's assertions removed as the mutant check removes them. All eleven runs
 were then run on it.
@@ -243,25 +246,25 @@ were then run on it.
      - status
      - what the runs showed
    * - 8 (all modules)
-     - ``sram_sp_256x64``, line 53: ``bist_check && mismatch`` stuck at 0 in ``g_lane[4].u_lane.u_buf_lo``, so that macro never reports a failure
+     - ``sram_sp_256x64``: ``bist_check && mismatch`` stuck at 0 in the fail flag of ``g_lane[4].u_lane.u_buf_lo``, so that macro never reports a failure
      - caught by ``+test=bist_fault``
      - ``BIST_RESULT`` reads 0x5ABAA, expected 0x5AAAA (bit 8, lane 4 ``u_buf_lo``, reads passed); the other ten runs pass
    * - 14 (all modules)
-     - ``reset_sync``, line 14: ``u_core_reset.release_stage[0]`` stuck at 1, so the core reset ends one ``clk`` cycle early
+     - ``reset_sync``: ``u_core_reset.release_stage[0]`` stuck at 1, so the core reset ends one ``clk`` cycle early
      - survives; no port shows it
      - all eleven runs pass (see below)
    * - 90 (control)
-     - ``ecc_lane``, line 199: ``!frame_drop`` stuck at 1 in ``g_lane[4]``, so a one-beat frame keeps the slot it took
+     - ``ecc_lane``: ``!frame_drop`` stuck at 1 in ``slot_busy_next`` of ``g_lane[4]``, so a one-beat frame keeps the slot it took
      - caught by ``+test=framing``
-     - RESULT90
+     - lane 4 never takes the good frame after four one-beat frames ("one-beat frames: traffic did not drain within 6000 cycles"), and then fails the stopped-port case; the other ten runs pass
    * - 96 (control)
-     - ``ecc_lane``, line 590: ``in_valid`` stuck at 1 in ``lane_busy`` of ``g_lane[1]``, so the lane's root gate never closes
+     - ``ecc_lane``: ``in_valid`` stuck at 1 in ``lane_busy`` of ``g_lane[1]``, so the lane's root gate never closes
      - caught by ``+test=workload``
-     - RESULT96
+     - "lane_tready 00000010 high on idle lanes": lane 1 holds ``lane_tready`` high through the idle phase; the other ten runs pass
    * - 103 (control)
-     - ``ecc_lane``, line 576: ``~in_valid & ~discard`` stuck at 0 in ``offer_last`` of ``g_lane[1]``, so when beat 271 is taken a cycle or more after beat 270, ``lane_tready`` stays high for one cycle after it
+     - ``ecc_lane``: ``~in_valid & ~discard`` stuck at 0 in ``offer_last`` of ``g_lane[1]``, so when beat 271 is taken a cycle or more after beat 270, ``lane_tready`` stays high for one cycle after it
      - caught by ``+test=framing``
-     - RESULT103
+     - "lane 1 took 1088 beats behind a stopped port, not the 816 of three frames": lane 1 takes the whole fourth frame with no slot free, and the traffic then never drains; the other ten runs pass
 
 Mutant 96 changes the ports only through ``lane_tready``, which then rises on
 an idle lane that is offered nothing. The idle check of the workload run rests

@@ -165,6 +165,7 @@ module sakaraha_ecc_tb;
   int job_rows [MAX_JOBS];
   int job_bits [MAX_JOBS];
   int job_length [MAX_JOBS];
+  int job_pause_beat [MAX_JOBS];               // offered one cycle late, else -1
   bit job_has_tlast [MAX_JOBS];
   string job_name [MAX_JOBS];
   int job_seq [MAX_JOBS];
@@ -214,6 +215,7 @@ module sakaraha_ecc_tb;
     job_rows[job] = 0;
     job_bits[job] = 0;
     job_length[job] = FRAME_BEATS;
+    job_pause_beat[job] = -1;
     job_has_tlast[job] = 1;
     job_name[job] = name;
     job_seq[job] = -1;
@@ -384,6 +386,7 @@ module sakaraha_ecc_tb;
   int pace_percent [LANES];
   int credit [LANES];
   bit cut_on_reset [LANES];
+  bit paused [LANES];
 
   function automatic logic [31:0] job_beat(int job, int beat);
     logic [127:0] row;
@@ -430,6 +433,7 @@ module sakaraha_ecc_tb;
       send_head[n]++;
       current_beat[n] = 0;
       lane_busy[n] = 1;
+      paused[n] = 0;
     end
 
     case (pace_mode[n])
@@ -437,6 +441,10 @@ module sakaraha_ecc_tb;
       PACE_CHANNEL: offer = credit[n] >= 32;
       default: offer = random_below(100) < pace_percent[n];
     endcase
+    if (lane_busy[n] && offer && !paused[n] && current_beat[n] == job_pause_beat[current_job[n]]) begin
+      offer = 0;
+      paused[n] = 1;
+    end
 
     if (lane_busy[n] && offer) begin
       lane_tvalid[n] <= 1;
@@ -1026,6 +1034,7 @@ module sakaraha_ecc_tb;
     longint first_done [LANES];
     longint start_ns;
     longint end_ns;
+    logic [7:0] idle_ready = 0;
 
     set_ready(0, 1, 100);
     set_all_pace(PACE_CHANNEL, 100);
@@ -1066,10 +1075,16 @@ module sakaraha_ecc_tb;
     wait_quiet(4000, "partial load");
 
     // idle
+    // A lane raises lane_tready only while its root gate is open, and the gate
+    // of a lane with nothing offered and nothing held stays shut.
     wait_cycles(20);
     start_ns = longint'($realtime);
-    wait_cycles(400);
+    repeat (400) begin
+      @(posedge clk);
+      idle_ready |= lane_tready;
+    end
     end_ns = longint'($realtime);
+    if (idle_ready != 0) fail($sformatf("lane_tready %b high on idle lanes", idle_ready));
     $display("FIGURE idle_start_ns %0d", start_ns);
     $display("FIGURE idle_end_ns %0d", end_ns);
     check_counters("workload");
@@ -1311,7 +1326,8 @@ module sakaraha_ecc_tb;
   endtask
 
   // Memory BIST: refused, passing, aborted by each reset.
-  task automatic wait_bist_done(input longint start_cycle, input bit check_hold);
+  task automatic wait_bist_done(input longint start_cycle, input bit check_hold,
+                                input logic [31:0] expected_result);
     logic [31:0] value;
     longint last_busy_cycle = -1;
     int polls = 0;
@@ -1332,8 +1348,9 @@ module sakaraha_ecc_tb;
       end
       wait_apb_cycles(20);
     end
-    if (value[2] || !value[4]) fail($sformatf("STATUS 0x%08h after BIST: expected done and passed", value));
-    expect_register(ADDR_BIST_RESULT, BIST_ALL_PASSED, "BIST_RESULT");
+    if (value[2] || value[4] != (expected_result == BIST_ALL_PASSED))
+      fail($sformatf("STATUS 0x%08h after BIST: expected done, passed %0d", value, expected_result == BIST_ALL_PASSED));
+    expect_register(ADDR_BIST_RESULT, expected_result, "BIST_RESULT");
     $display("BIST done after %0d cycles, %0d status reads", cycle - start_cycle, polls);
     if (last_busy_cycle < 0) fail("BIST was never seen busy");
     // The busy bit crosses from the core, so allow its synchronizer delay.
@@ -1378,7 +1395,7 @@ module sakaraha_ecc_tb;
     apb_write(ADDR_CTRL, CTRL_DEFAULT);
     send(0, random_error_job("offered during BIST", 3, 0));
     send(6, new_job("offered during BIST"));
-    wait_bist_done(start_cycle, 1);
+    wait_bist_done(start_cycle, 1, BIST_ALL_PASSED);
     wait_quiet(3000, "after BIST");
 
     // APB reset in mid-BIST aborts it
@@ -1415,14 +1432,71 @@ module sakaraha_ecc_tb;
     apb_write(ADDR_CTRL, 32'h300);
     wait_cycles(50);
     start_bist(start_cycle);
-    wait_bist_done(start_cycle, 0);
+    wait_bist_done(start_cycle, 0, BIST_ALL_PASSED);
     apb_write(ADDR_CTRL, CTRL_DEFAULT);
     check_counters("bist");
   endtask
 
-  // Short and long frames, and a core reset in mid-frame.
+  // Pass bits expected when the macros inside the named wrappers are faulty.
+  function automatic logic [31:0] bist_result_with_faults(string names);
+    logic [31:0] result = BIST_ALL_PASSED;
+    string name = "";
+    for (int i = 0; i <= names.len(); i++) begin
+      if (i < names.len() && names[i] != ",") begin
+        name = {name, names.substr(i, i)};
+        continue;
+      end
+      if (name == "u_buf_lo" || name == "u_buf_hi") begin
+        for (int n = 0; n < lane_total; n++) result[2 * n + int'(name == "u_buf_hi")] = 1'b0;
+      end else if (name == "u_mem0") begin
+        result[16] = 1'b0;
+      end else if (name == "u_mem1") begin
+        result[17] = 1'b0;
+      end else if (name == "u_mem2") begin
+        result[18] = 1'b0;
+      end else begin
+        fail($sformatf("bench: +macro_fault names an unknown wrapper '%s'", name));
+      end
+      name = "";
+    end
+    return result;
+  endfunction
+
+  // Memory BIST over macros that read one bit stuck (the macro models'
+  // +macro_fault): the faulty macros, and only those, must fail.
+  task automatic test_bist_fault();
+    string names;
+    logic [31:0] expected;
+    longint start_cycle;
+
+    if (!$value$plusargs("macro_fault=%s", names)) begin
+      fail("bist_fault needs +macro_fault");
+      return;
+    end
+    expected = bist_result_with_faults(names);
+    if (expected == BIST_ALL_PASSED) fail("bench: +macro_fault makes no macro faulty");
+    $display("faulty wrappers %s, expected BIST_RESULT 0x%08h", names, expected);
+
+    apb_write(ADDR_CTRL, 32'h300);
+    wait_cycles(50);
+    start_bist(start_cycle);
+    first_activity_cycle = -1;
+    wait_bist_done(start_cycle, 1, expected);
+
+    // a second run gives the same result
+    wait_cycles(50);
+    start_bist(start_cycle);
+    wait_bist_done(start_cycle, 0, expected);
+    check_counters("bist_fault");
+  endtask
+
+  // Short, long and one-beat frames, a core reset in mid-frame, and every
+  // slot of a lane full.
   task automatic test_framing();
     int job;
+    int third_job [LANES];
+    longint section_start [LANES];
+    int waited;
 
     set_ready(0, 1, 100);
     set_all_pace(PACE_FULL, 100);
@@ -1473,6 +1547,60 @@ module sakaraha_ecc_tb;
     pulse_core_reset(30);
     wait_quiet(6000, "core reset in mid-frame");
     check_counters("core reset in mid-frame");
+
+    // one-beat frames in a row on every lane: each dropped frame must give
+    // back its slot, or the good frames after them never get in
+    // The first good frame starts a cycle late, because a beat offered at once
+    // can be taken before the lane has counted its slots, which would hide a
+    // lost slot.
+    for (int n = 0; n < lane_total; n++) begin
+      for (int f = 0; f < 5; f++) begin
+        job = new_job("frame of one beat");
+        job_length[job] = 1;
+        send(n, job);
+        if (f == 3) begin
+          job = random_error_job("good frame after four one-beat frames", 1, 0);
+          job_pause_beat[job] = 0;
+          send(n, job);
+        end
+      end
+      send(n, new_job("good frame after a fifth one-beat frame"));
+    end
+    wait_quiet(6000, "one-beat frames");
+    check_counters("one-beat frames");
+
+    // every slot full behind stopped ports: the last beat of each lane's
+    // third frame comes a cycle late and its fourth frame follows at once,
+    // and the lane must take no beat of the fourth until a slot is free
+    set_ready(0, 0, 100);
+    for (int n = 0; n < lane_total; n++) begin
+      section_start[n] = handshakes[n];
+      for (int f = 0; f < 4; f++) begin
+        job = random_error_job("frame behind a stopped port", f, 0);
+        if (f == 2) begin
+          job_pause_beat[job] = FRAME_BEATS - 1;
+          third_job[n] = job;
+        end
+        send(n, job);
+      end
+    end
+    waited = 0;
+    for (int n = 0; n < lane_total; n++) begin
+      while (job_last_cycle[third_job[n]] < 0 && waited < 4000) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (job_last_cycle[third_job[n]] < 0) fail($sformatf("lane %0d did not take three frames behind a stopped port", n));
+    end
+    wait_cycles(300);
+    for (int n = 0; n < lane_total; n++) begin
+      if (handshakes[n] - section_start[n] != 3 * FRAME_BEATS)
+        fail($sformatf("lane %0d took %0d beats behind a stopped port, not the %0d of three frames",
+                       n, handshakes[n] - section_start[n], 3 * FRAME_BEATS));
+    end
+    set_ready(0, 1, 100);
+    wait_quiet(8000, "frames behind a stopped port");
+    check_counters("frames behind a stopped port");
   endtask
 
   // MAIN
@@ -1489,6 +1617,7 @@ module sakaraha_ecc_tb;
       pace_percent[n] = 100;
       credit[n] = 0;
       cut_on_reset[n] = 1;
+      paused[n] = 0;
       expect_head[n] = 0;
       expect_tail[n] = 0;
       handshakes[n] = 0;
@@ -1522,6 +1651,7 @@ module sakaraha_ecc_tb;
       "apb_reset": watchdog_cycles = 30000;
       "registers": watchdog_cycles = 40000;
       "bist": watchdog_cycles = 80000;
+      "bist_fault": watchdog_cycles = 20000;
       "framing": watchdog_cycles = 30000;
       default: begin
         fail($sformatf("unknown test %s", test_name));
@@ -1548,6 +1678,7 @@ module sakaraha_ecc_tb;
       "apb_reset": test_apb_reset();
       "registers": test_registers();
       "bist": test_bist();
+      "bist_fault": test_bist_fault();
       "framing": test_framing();
       default: ;
     endcase
