@@ -16,6 +16,11 @@ of ``clk`` where ``lane_tvalid`` and ``lane_tready`` are both high. A frame is
   has been fetched after a core reset, while the lane is disabled (taken at a
   frame boundary), during BIST, while no slot of the lane is free, and while
   the lane's previous syndrome vector waits for the queue.
+- ``lane_tready`` is also low on a quiet lane, one that holds no frame and
+  had ``lane_tvalid`` low in the cycle before. When ``lane_tvalid`` rises on
+  such a lane in cycle c, ``lane_tready`` rises in cycle c+2 and the first beat
+  is taken then. A sender must therefore not wait for ``lane_tready`` before it
+  raises ``lane_tvalid``, as AXI4-Stream requires.
 - A short frame (``lane_tlast`` before beat 271) is dropped, counted as a
   framing error, and the next beat starts a new frame.
 - A long frame (no ``lane_tlast`` on beat 271) is dropped, counted as a framing
@@ -131,7 +136,8 @@ a core reset. Counter registers read the snapshot, which a write to
 ``SNAPSHOT`` renews. That write completes once the core has copied every
 counter in one cycle, a few ``apb_pclk`` cycles later. After an APB reset the
 counter registers read 0 until the next ``SNAPSHOT`` write. A core reset
-leaves the snapshot as it was.
+leaves the snapshot as it was, and the core copies no counter while it is in
+reset.
 
 ``STATUS`` bit 0 follows the core reset through a synchronizer and a
 handshake, so it stays set for up to four ``apb_pclk`` cycles after the core
@@ -147,9 +153,11 @@ reset alone the core therefore takes the defaults (every lane and decoder
 enabled). After a core reset the copy starts only once the APB side has seen
 the reset end, so the first configuration that the core takes includes every
 ``CTRL`` write that completed during the reset. The core takes a lane's enable
-at that lane's next frame boundary and a decoder's enable when that decoder is
-idle. A disabled lane still drains the frames in its buffer. With every decoder
-disabled, errored frames wait in the queue.
+at that lane's next frame boundary. A disabled decoder takes no new frame from
+the cycle after the core takes the change, and finishes the frames that it has
+already taken. A disabled lane still drains the frames in its buffer. With
+every decoder disabled, errored frames wait in the queue, and they are decoded
+once a decoder is enabled again.
 
 BIST
 ~~~~
@@ -159,9 +167,9 @@ every lane disabled and between frames, every slot and the queue empty, and
 every decoder and port idle. Otherwise the write ends with ``apb_pslverr`` and
 nothing starts. The write waits for the core's answer. During BIST
 ``lane_tready`` and ``out_tvalid`` stay low. BIST runs March C- on all 19
-macros (2,564 core cycles) and then sets ``STATUS`` bit 3 and
-``BIST_RESULT``. A core reset or an APB reset aborts it, and the results then
-read 0. An abort also clears the done and pass bits of a finished BIST.
+macros, finishes 2,565 core cycles after the core accepts the start, and then
+sets ``STATUS`` bit 3 and ``BIST_RESULT``. A core reset or an APB reset aborts
+it, and the results then read 0. An abort also clears the done and pass bits of a finished BIST.
 
 Requests that meet
 ------------------
@@ -183,6 +191,8 @@ Requests that meet
      - every counter is copied in the same core cycle; events in that cycle are in the snapshot or after it, never lost
    * - APB access during a core reset
      - ``SNAPSHOT`` and ``BIST_CTRL`` writes end with ``apb_pslverr``; other registers work
+   * - core reset while a ``SNAPSHOT`` write waits for the core
+     - if the core copied the counters before the reset, the write completes without an error and the snapshot holds that copy; otherwise the write ends with ``apb_pslverr`` and the snapshot is unchanged
    * - BIST start while traffic is held
      - refused with ``apb_pslverr``
    * - core reset during traffic

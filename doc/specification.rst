@@ -307,6 +307,12 @@ The lane holds ``lane_tready`` low from the end of a frame whose vector is not
 granted until the grant, so that the next frame's row 0 never folds into a
 vector that is still waiting.
 
+The lane withdraws ``syn_valid`` in the cycle after its grant. The arbiter
+leaves out only the lane that it grants in the current cycle, so a vector still
+offered one cycle later would be granted and written a second time. The queue
+asserts that every grant meets a ``syn_valid`` and that the granted lane's
+``syn_valid`` is low in the next cycle.
+
 Queue to decoder
 ~~~~~~~~~~~~~~~~
 
@@ -459,11 +465,29 @@ taken) and ``framing_error`` (a frame was dropped). Each gather gives pulses
 ``rows_corrected`` (4 bits) and ``bits_corrected`` (5 bits) on the status
 beat's handshake. ``u_apb`` counts these in the core domain.
 
+Each event counter is two 16-bit halves. The carry out of the low half is
+registered and added to the high half in the next cycle, so that no adder is
+longer than 16 bits. The count is therefore ``{high, low}`` plus the pending
+carry at bit 16. A snapshot copies ``{high + carry, low}`` for every counter in
+one cycle, which is the whole count of that cycle.
+
+The core takes no snapshot while ``rst`` or its reset report is high. The
+snapshot acknowledge has no reset and falls only with the request, so a copy
+made just before a core reset is still acknowledged. It is raised at least one
+core cycle before the reset report, so the APB side sees it first and completes
+the write without an error. A ``SNAPSHOT`` write therefore ends with
+``apb_pslverr`` exactly when no copy was made.
+
 ``u_apb`` gives the core ``lane_enable`` (8 bits), ``decoder_enable``
 (``NUM_DECODERS`` bits) and ``config_valid``, which is low after a core reset
 until the configuration has been fetched from the APB registers. A lane takes
-a change of ``lane_enable`` only between frames. A decoder takes a change of
-``decoder_enable`` only while idle.
+a change of ``lane_enable`` only between frames. ``decoder_enable`` goes
+straight into the decoder's ``dec_ready``, so a disabled decoder takes no new
+entry from the cycle after the core takes the change. An entry that it took
+before, including one taken on the edge that disables it, is finished, and its
+verdicts are issued as usual. A re-enabled decoder is ready from the cycle
+after the change as well, because the rest of its ready is a register that
+holds its value while the root gate is shut.
 
 Each lane, the queue, each decoder and each gather give ``idle``. The core is
 quiet when every lane is disabled and between frames, every slot and the queue
@@ -496,7 +520,9 @@ no read data crosses the die. The test inputs are broadcast from ``u_mbist``
 and registered once more in each lane and in the queue, so that every
 ``bist_sel`` net stays inside its unit. The test therefore reaches the macros
 one cycle after it leaves ``u_mbist``, which waits one more cycle for the last
-compare.
+compare. The march takes 2,560 operation cycles over 256 addresses (the queue
+macros take part for addresses 0 to 63), and the BIST sets its done flag 2,565
+core cycles after the core accepts the start.
 The compare is the one place where logic follows a macro's read data without a
 register. It is a 64-bit equality test into one flop, and synthesis estimated
 54 ps of slack for it on the two-port macro.
@@ -607,32 +633,32 @@ receiving at full rate waits one cycle in four, so a port drains a frame in
 about 92 cycles at worst and the block delivers a frame every 46 cycles or
 better, with every frame in error.
 
-The latency from a frame's last beat in to its first row out, with no other
-traffic and row 0 in error, is budgeted at 35 of the 40 cycles allowed. The
-testbench's latency run (``+test=latency``) measured 34 after the read request
-register was added to the lanes, and 33 before it.
+The latency is counted from the cycle in which a frame's last beat is taken to
+the first cycle in which its row 0 is valid at the port, with no other traffic
+and row 0 in error. The table follows one frame through the pipelines and gives
+34 of the 40 cycles allowed. The testbench's latency run (``+test=latency``)
+measures 34.
 
 .. list-table::
    :header-rows: 1
 
    * - step
      - cycles
-   * - input register, last row syndrome, fold, clean test
-     - 4
-   * - queue write and read
-     - 3
+   * - input register, beat syndrome, row syndrome, fold, clean test into ``syn_valid``
+     - 5
+   * - grant register and offer register (the queue is empty, so the vector bypasses the macros)
+     - 2
    * - decoder load and 12 key-equation iterations
      - 13
-   * - row 0 locator evaluation and Forney value
-     - 6
+   * - hand-over to the row walk, row 0 locator evaluation, Forney value (norm, inverse, product)
+     - 5
    * - row solver
      - 5
-   * - verdict into the table, read request register, buffer read, correction, output register
+   * - verdict starts the frame and its read, lane request register, buffer read, lane read data register (correction follows it), output register
      - 4
 
 The read request register in the lanes is the first stage added to meet timing
-and is counted above. A further stage is charged against the five spare
-cycles.
+and is counted above. A further stage is charged against the six spare cycles.
 
 Clocks, resets and modes
 ------------------------
@@ -675,14 +701,31 @@ Power
   a flop and a root gate.
 - The wake flop takes the synchronized reset of its domain, so a root gate is
   open from the second cycle of a reset on. A reset lasts at least two cycles,
-  so the synchronous resets always act.
+  so the synchronous resets always act. That holds for a pulse on ``rst_n``
+  shorter than a cycle too, because the asynchronous stages of ``reset_sync``
+  are cleared at once and pass the release only through two clock edges.
 - A lane's wake flop is set by ``lane_tvalid``, a frame in its buffer, a vector
   that waits, BIST, reset, and by ``lane_tready`` going high in the next cycle.
   The gate is therefore open in every cycle in which ``lane_tready`` is high,
   and the first beat is never lost.
-- A port's gate stays open while any of its lanes has a head frame. A verdict
+- ``lane_tready`` rises only when ``lane_tvalid`` was high in the cycle before
+  or the lane holds work (a frame in its slots, a vector that waits, a beat in
+  its pipeline or a counter pulse). A quiet lane therefore holds
+  ``lane_tready`` low and its gate shut, even when it is enabled. A beat
+  offered to a quiet lane is taken in the second cycle after ``lane_tvalid``
+  rises.
+- A port's gate stays open while any of its lanes has a head frame, while its
+  gather holds a beat, a read or a counter pulse, and while its output stage
+  holds a beat. A beat that waits at the pins for ``out_tready`` therefore
+  keeps the gate open after its slot has been freed, and leaves once. A verdict
   only comes for a frame that is already in its lane's frame order, so it never
   finds the gate closed.
+- Every one-cycle pulse into ``u_apb`` is cleared on the edge after it is set,
+  and the unit's wake terms keep that edge enabled.
+- The root gates of the lanes and the queue open one cycle after the BIST's
+  ``bist_sel`` rises, because their wake flops take ``bist_active``. The BIST
+  therefore holds its clear through its first operation, and that operation
+  reaches every macro.
 - Fine clock gates (the second level) are inferred by synthesis on register
   enables. At least 90% of flops are behind a clock gate.
 - A macro's chip enable is high only on a cycle that reads or writes it.

@@ -109,7 +109,7 @@ module ecc_apb #(
   logic root_enable;
   logic core_clk;
 
-  assign snap_take = snap_req_core & ~snap_ack & ~reset_flag;
+  assign snap_take = snap_req_core & ~snap_ack & ~reset_flag & ~rst;
   assign bist_take = bist_req_core & ~bist_accepted & ~bist_refused & ~reset_flag;
   assign bist_allow = core_quiet & ~bist_busy;
   assign config_take = config_req_core & ~config_ack & ~reset_flag;
@@ -189,10 +189,12 @@ module ecc_apb #(
   end
 
   // SNAPSHOT HANDSHAKE
+  // A core reset does not clear the acknowledge. A copy made just before the
+  // reset is then still answered, and its acknowledge reaches the APB side
+  // ahead of the reset report, so the write ends with an error exactly when
+  // no copy was made. The acknowledge falls with the request, as usual.
   always_ff @(posedge core_clk) begin
-    if (rst) begin
-      snap_ack <= 1'b0;
-    end else if (snap_take) begin
+    if (snap_take) begin
       snap_ack <= 1'b1;
     end else if (!snap_req_core) begin
       snap_ack <= 1'b0;

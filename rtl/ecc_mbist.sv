@@ -164,6 +164,9 @@ module ecc_mbist (
   assign rf_range = (address[7:6] == 2'b00);
 
   // The clear is asserted in reset too, so the fail flags start defined.
+  // It is also held through the first operation, because the root gates of
+  // an idle lane and of the queue open one cycle after bist_sel rises and
+  // would miss a one-cycle clear. The first write reaches them in time.
   always_ff @(posedge test_clk) begin
     if (stop) begin
       select_out <= 1'b0;
@@ -182,7 +185,7 @@ module ecc_mbist (
       rf_ren_out <= op_read & rf_range;
       check_out <= ce_out & ~we_out;
       rf_check_out <= rf_ren_out;
-      clear_out <= launch;
+      clear_out <= launch | (sweep & (element == 3'd0) & (address == 8'd0));
     end
   end
 

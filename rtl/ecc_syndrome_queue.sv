@@ -301,6 +301,16 @@ module ecc_syndrome_queue #(
 
   assign idle = (read_pointer == write_pointer) & ~read_pending & ~out_valid & ~write;
 
+  // A grant meets a waiting vector, and the lane withdraws it in the next
+  // cycle, so no vector is written twice.
+  for (genvar lane = 0; lane < 8; lane++) begin : g_check
+    assert property (@(posedge clk) disable iff (rst !== 1'b0)
+      grant[lane] |-> syn_valid[lane]);
+
+    assert property (@(posedge clk) disable iff (rst !== 1'b0)
+      grant[lane] |=> !syn_valid[lane]);
+  end
+
   // At most 24 frames wait, so the 64 entries never fill.
   assert property (@(posedge queue_clk) disable iff (rst !== 1'b0)
     store |-> (write_pointer - read_pointer) != 7'd64);

@@ -90,8 +90,10 @@ module ecc_syndrome_queue_tb;
         if (busy_left[d] > 0) busy_left[d]--;
         dec_ready[d] = (ready_percent > 0) && (busy_left[d] == 0) && ($urandom_range(99) >= drop_percent);
       end
+      // A lane's next vector comes a frame later at the soonest, so none is
+      // offered in the cycle right after a grant.
       for (int lane = 0; lane < 8; lane++) begin
-        if (offering && !syn_valid[lane] && $urandom_range(99) < offer_percent) begin
+        if (offering && !syn_valid[lane] && !granted[lane] && $urandom_range(99) < offer_percent) begin
           syn_valid[lane] = 1'b1;
           syn_vector[192*lane +: 192] = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
           syn_slot[2*lane +: 2] = 2'($urandom_range(2));
