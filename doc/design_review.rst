@@ -91,3 +91,64 @@ test or run that covers it. Run names are those of the top-level testbench
      - low
      - Fifteen balanced chains on ``clk`` and one chain for ``apb_pclk``.
      - floorplan check script (chain count, domain and balance)
+
+The changes that followed the first layout (registered root-gate enables, the
+lane's registered read request, the registered queue offer, split counters and
+local BIST selects) were reviewed the same way, from the specification alone.
+Each case was then run on the RTL with a directed testbench. Cases that did not
+fail on the RTL were missing rules of the specification, which now states them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - A port's gate shuts when its slot is freed while the status beat still waits at the pins, so the beat would repeat.
+     - high
+     - None needed: the port's wake terms include a busy output stage. The rule is now in the specification.
+     - bench run ``test=random`` (output back pressure); directed case with the status beat held for 60 cycles
+   * - L2
+     - A quiet enabled lane holds ``lane_tready`` high, so its gate never shuts.
+     - medium
+     - None needed: ``lane_tready`` rises only after ``lane_tvalid`` or lane work. The rule and the first-beat timing are now in the interface note.
+     - bench run ``test=workload`` (idle phase checks ``lane_tready`` low)
+   * - L3
+     - The queue's gate stays shut through BIST, so its macros are never tested.
+     - medium
+     - None needed: the queue wakes on BIST.
+     - bench run ``test=bist_fault`` (a faulty queue macro is reported)
+   * - L4
+     - Idle lanes and the queue open their gates a cycle after the BIST select, so the one-cycle clear of the fail flags is lost and a stale fail survives into the next BIST.
+     - medium
+     - The clear is held through the first operation.
+     - directed case (BIST with a fault, then a clean BIST reads 0x7FFFF)
+   * - L5
+     - A disabled decoder with its gate shut could be offered a frame, or never wake on re-enable.
+     - medium
+     - None needed: ``dec_ready`` comes from the enable and a held register. The enable rule is rewritten.
+     - directed case (both decoders disabled, then re-enabled)
+   * - L6
+     - A registered grant to a lone lane could repeat and queue its vector twice.
+     - medium
+     - None needed: the lane withdraws ``syn_valid`` after its grant. Assertions now check both rules.
+     - queue assertions in every bench run (they act in the four-state simulator only)
+   * - L7
+     - A runt ``rst_n`` pulse could leave the synchronized reset high for one cycle, too short for gated flops.
+     - low
+     - None needed: a 50 ps pulse gave two reset cycles.
+     - directed case (runt reset in mid-traffic)
+   * - L8
+     - The latency table's rows did not follow the pipelines.
+     - low
+     - Rows re-derived from a traced frame: 34 cycles.
+     - bench run ``test=latency``
+   * - L9
+     - A snapshot write meeting a core reset could renew the snapshot and still end with an error.
+     - low
+     - No copy is made in reset, and the acknowledge falls only with the request.
+     - directed case (snapshot write with the reset at swept offsets)
