@@ -15,7 +15,7 @@ SIGNOFF_JOBS = 4
 
 # CONTINUOUS INTEGRATION
 ci:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci
 	$(MAKE) final
 	$(MAKE) check-flow
 	$(MAKE) early
