@@ -68,7 +68,8 @@
       "+test=registers",
       "+test=bist",
       "+test=framing",
-      "+test=bist_fault +macro_fault=u_buf_lo,u_mem1"
+      "+test=bist_fault +macro_fault=u_buf_lo,u_mem1",
+      "+test=bist_fault +macro_fault=u_buf_hi,u_mem0,u_mem2 +macro_fault_runs=1"
     ]
   },
   "spec": "doc/specification.rst",

@@ -44,8 +44,17 @@ The testbench is ``tb/sakaraha_ecc_tb.sv``, with its code arithmetic in
   testbench's own. With ``+macro_fault=NAMES``, a comma-separated list of
   wrapper instance names (``u_buf_lo``, ``u_buf_hi``, ``u_mem0`` to
   ``u_mem2``), every macro inside a named wrapper reads one bit stuck, chosen
-  from its instance path. Without the plusarg the models are unchanged, and
-  the gate-level runs use them as they are.
+  from its instance path. With ``+macro_fault_runs=1`` as well, the fault lasts
+  until the first write of the second BIST run. The models find that write by
+  counting the BIST's solid-word writes, five an address in March C- (1,280 a
+  run in a lane buffer macro, 320 in a queue macro), so an aborted run or
+  solid words written by traffic would move it. Without the plusargs the
+  models are unchanged, and the gate-level runs use them as they are.
+- ``out_tready`` is the drivers' ready ANDed with a status hold. A port in
+  status hold takes no status beat until that beat has waited 60 cycles. The
+  hold looks at ``out_tvalid`` and ``out_tuser`` of the same cycle, which
+  AXI4-Stream allows a receiver to do, so the first cycle of the status beat
+  already waits.
 
 Checks
 ------
@@ -95,19 +104,19 @@ Runs
      - all 80 frames delivered and correct (R4); ``frame_interval_cycles``
    * - ``+test=latency``
      - one frame at a time on an idle lane, rotating over the eight lanes: clean, row 0 bad, row 67 bad, row 5 bad with row 0 clean (R2), rows 62 to 67, rows 0 to 5, parity bits of six parity rows, six random rows, then every model error case
-     - ``decode_latency_cycles``; the first beat is offered in the cycle ``lane_tvalid`` rises on an idle lane (R8)
+     - ``decode_latency_cycles``; the first beat is offered in the cycle ``lane_tvalid`` rises on an idle lane (R8); quiet lanes 3, 6 and 0 after 40, 300 and 5 idle cycles keep ``lane_tready`` low at the edge where ``lane_tvalid`` is first seen high and at the next, and take the first beat on the edge after that (cycle c+2), and the frame leaves intact; a status beat held at the pins for 60 cycles on lanes 2, 5 and 7 (one clean frame, two errored) with nothing else pending stays valid and unchanged and leaves exactly once
    * - ``+test=random +seed=1``, ``+seed=2``
      - six frames a lane with random pace: clean, one to six random bad rows, random model error cases (seven to thirteen rows, three-bit rows, patterns outside the row, S_1 = 1, S_12 = 1, one model miscorrection), model vector frames; random ``out_tready`` at 65%, then 20% and 95%, then 80%
      - uncorrectable verdicts (R3), back pressure
    * - ``+test=core_reset``
      - a core reset of 160 cycles in mid-traffic, with lanes 0 to 3 restarting on a fresh frame and lanes 4 to 7 sending the rest of the cut frame; APB during the reset; a second reset while idle with frames offered in the first cycle after it
-     - ``STATUS`` bit 0 during the reset; ``SNAPSHOT`` and ``BIST_CTRL`` writes end with ``apb_pslverr``; a ``CTRL`` write during the reset (lane 0 off) is taken by the core after it; the rest of a cut frame is dropped as a framing error; sequence numbers restart; a ``SNAPSHOT`` write in the first APB cycle after the reset completes (R5)
+     - ``STATUS`` bit 0 during the reset; ``SNAPSHOT`` and ``BIST_CTRL`` writes end with ``apb_pslverr``; a ``CTRL`` write during the reset (lane 0 off) is taken by the core after it; the rest of a cut frame is dropped as a framing error; sequence numbers restart; a ``SNAPSHOT`` write in the first APB cycle after the reset completes (R5); a ``SNAPSHOT`` write with counters that differ from the snapshot meets a core reset of 20 cycles at 28 offsets from 0 to 29.7 ns after its setup cycle, and then either ends without an error with every counter register reading the count before the reset, or ends with ``apb_pslverr`` with every one reading the earlier snapshot, and both outcomes must occur; two ``rst_n`` pulses of 0.27 ns and 0.02 ns between ``clk`` edges in mid-traffic (the second with the ports stopped) act as full core resets, with ``lane_tready`` and ``out_tvalid`` low at the third and fourth edges after the pulse, frames in flight dropped, counters cleared and traffic resuming
    * - ``+test=apb_reset``
      - an APB reset in mid-traffic with decoder 0 disabled; an APB read started during the reset; a second APB reset with a read in its first cycle
      - the read waits for the reset's end; ``CTRL`` back to 0x3FF; the snapshot and ``BIST_RESULT`` read 0; traffic continues and the counters, which the APB reset does not clear, still match
    * - ``+test=registers``
      - register map, then traffic with configuration changes
-     - ``ID``, reset values, ``CTRL`` write and read back, no wait states on plain registers, byte address bits 1:0 ignored, ``apb_pslverr`` and 0 on unmapped addresses and on writes to read-only registers; lane 2 disabled in mid-frame finishes that frame and takes no more beats; a ``SNAPSHOT`` in mid-traffic lies between the counts before and after the write and stays stable; with both decoders disabled an errored frame waits and a clean frame passes; decoder 0 alone and decoder 1 alone
+     - ``ID``, reset values, ``CTRL`` write and read back, no wait states on plain registers, byte address bits 1:0 ignored, ``apb_pslverr`` and 0 on unmapped addresses and on writes to read-only registers; lane 2 disabled in mid-frame finishes that frame and takes no more beats; a ``SNAPSHOT`` in mid-traffic lies between the counts before and after the write and stays stable; with both decoders disabled an errored frame waits and a clean frame passes; decoder 0 alone and decoder 1 alone; with both decoders disabled (``CTRL`` 0x0FF) eight errored frames on lanes 0, 2, 4 and 6 give no ``out_tvalid`` for 6,000 cycles after the lanes took them, and all leave corrected once ``CTRL`` is 0x3FF again
    * - ``+test=bist``
      - frames held behind ``out_tready[0]`` low, then BIST
      - a start while frames are held ends with ``apb_pslverr`` (R6); a full BIST passes on all 19 macros (``BIST_RESULT`` 0x7FFFF, ``STATUS`` done and passed); lanes enabled during BIST take no beat and no ``out_tvalid`` rises; an APB reset and a core reset in mid-BIST abort it (results read 0) and traffic flows afterwards; a last BIST passes
@@ -117,6 +126,9 @@ Runs
    * - ``+test=bist_fault +macro_fault=u_buf_lo,u_mem1``
      - the lanes disabled, then two full BIST runs with the eight ``u_buf_lo`` macros and queue macro 1 reading one bit stuck
      - each run ends done and not passed (``STATUS`` bit 3 set, bit 4 clear), with ``BIST_RESULT`` 0x5AAAA, so every faulty macro, and only those, is reported
+   * - ``+test=bist_fault +macro_fault=u_buf_hi,u_mem0,u_mem2 +macro_fault_runs=1``
+     - the lanes disabled, a BIST with the eight ``u_buf_hi`` macros and queue macros 0 and 2 reading one bit stuck, then a second BIST with the fault gone
+     - the first run reports 0x25555; the second clears the earlier failures and reads ``BIST_RESULT`` 0x7FFFF with ``STATUS`` passed
 
 Figures
 -------
@@ -144,15 +156,15 @@ all traffic has drained).
 Results
 -------
 
-The figures below come from the eleven runs of ``design.json`` on the RTL as it
+The figures below come from the twelve runs of ``design.json`` on the RTL as it
 stood when this note was written, with the testbench built in Verilator 5.046
-with the sign-off command's bench options and run from the project's root at
-the 0.678 ns period. Each run took at most 1.1 s of wall time, and all eleven
-together 5.4 s. The last sign-off run of the testbench (``signoff run
+with the sign-off command's bench options and run at the 0.678 ns period. The
+core_reset run took 3.3 s of wall time and every other run at most 0.9 s,
+and all twelve together 8.7 s. The last sign-off run of the testbench (``signoff run
 signoff/sakaraha_ecc.toml --only lock,design,bench,mutants,coverage``) was made
 on earlier RTL, before the one-beat, stopped-port, idle and fault cases were
 added, and passed all ten runs it had. No sign-off run has yet been made with
-the eleven runs.
+the eleven or the twelve runs.
 
 .. list-table::
    :header-rows: 1
@@ -168,13 +180,13 @@ the eleven runs.
      - ``frame_interval_cycles`` 41.14 (limit 54.4)
    * - ``+test=latency``
      - pass
-     - ``decode_latency_cycles`` 34 (limit 40); clean frames 10 to 11
+     - ``decode_latency_cycles`` 34 (limit 40); clean frames 10 to 11; each quiet lane took its first beat two edges after ``lane_tvalid`` rose; each held status beat waited 60 cycles and left once
    * - ``+test=random +seed=1``, ``+seed=2``
      - pass
      -
    * - ``+test=core_reset``
      - pass
-     -
+     - SNAPSHOT write against a core reset: 10 offsets (0 to 8.1 ns) ended with ``apb_pslverr`` and the earlier snapshot, 18 (9.0 ns on) completed with the counts before the reset, none mixed; the runt resets of 0.27 ns and 0.02 ns dropped 6 and 8 complete frames
    * - ``+test=apb_reset``
      - pass
      -
@@ -190,6 +202,9 @@ the eleven runs.
    * - ``+test=bist_fault +macro_fault=u_buf_lo,u_mem1``
      - pass
      - ``BIST_RESULT`` 0x5AAAA after runs of 2,613 and 2,614 cycles
+   * - ``+test=bist_fault +macro_fault=u_buf_hi,u_mem0,u_mem2 +macro_fault_runs=1``
+     - pass
+     - ``BIST_RESULT`` 0x25555, then 0x7FFFF after runs of 2,613 and 2,614 cycles
 
 Four-state reset check
 ----------------------
@@ -307,5 +322,16 @@ Not checked
   one ``clk`` cycle early changes no check. See Mutants.
 - No APB access is started while the APB domain itself is in reset, because a
   master on the same reset would be held too.
+- The new checks of the quiet lane, the held status beat, the long decoder
+  disable, the SNAPSHOT write against a core reset, the runt reset and the
+  BIST clear have not yet been seen to fail on a bad input. No mutant of the
+  RTL or of the macro models was run against them.
+- The SNAPSHOT write against a core reset is swept in steps of 0.9 ns (about
+  1.3 ``clk`` cycles) over the turn between the two outcomes. Whether the reset
+  lands in the very cycle of the counter copy depends on
+  the phase of ``apb_pclk`` against ``clk``.
+- The BIST clear case takes the fault away at the first write of the second
+  run, as the macro models count writes. A fault that goes away in the middle
+  of a run is not modelled.
 - The sequence number after a dropped frame is taken to count good frames only
   (the one that ``FRAMES_IN`` counts).

@@ -51,7 +51,9 @@ module sakaraha_ecc_tb;
   logic [255:0] lane_tdata = 0;
   logic [7:0] lane_tlast = 0;
   logic [1:0] out_tvalid;
-  logic [1:0] out_tready = 0;
+  logic [1:0] ready_drive = 0;
+  logic [1:0] status_hold = 0;
+  logic [1:0] out_tready;
   logic [255:0] out_tdata;
   logic [1:0] out_tlast;
   logic [3:0] out_tuser;
@@ -70,6 +72,10 @@ module sakaraha_ecc_tb;
   logic test_mode = 0;
   logic [15:0] scan_in = 0;
   logic [15:0] scan_out;
+
+  // A port in status_hold takes no status beat. The ready depends on the
+  // valid beat, as AXI4-Stream allows, so the first status beat already waits.
+  assign out_tready = ready_drive & ~(status_hold & out_tvalid & {out_tuser[3], out_tuser[1]});
 
   sakaraha_ecc dut (
     .clk         (clk),
@@ -464,8 +470,8 @@ module sakaraha_ecc_tb;
   int ready_percent [PORTS];
 
   task automatic drive_ready(int p);
-    if (ready_mode[p] == 0) out_tready[p] <= ready_level[p];
-    else out_tready[p] <= random_below(100) < ready_percent[p];
+    if (ready_mode[p] == 0) ready_drive[p] <= ready_level[p];
+    else ready_drive[p] <= random_below(100) < ready_percent[p];
   endtask
 
   // CORE DOMAIN STATE
@@ -475,6 +481,15 @@ module sakaraha_ecc_tb;
   bit core_in_reset = 0;
   bit core_checks_on = 0;
   longint first_activity_cycle = -1;
+  bit reset_fell = 0;
+  int runt_edges = 0;
+
+  // probes of the quiet lane and status hold cases
+  int quiet_lane = -1;
+  longint quiet_valid_cycle = -1;
+  longint quiet_taken_cycle = -1;
+  int status_wait [PORTS];
+  int status_beats [PORTS];
 
   // SCOREBOARD
   // Expected frames of each lane, in arrival order.
@@ -514,12 +529,14 @@ module sakaraha_ecc_tb;
   longint status_cycle [MAX_STATUS_LOG];
   int status_count = 0;
   int frames_dropped = 0;
+  int core_flushes = 0;
 
   function automatic int expect_count(int lane);
     return expect_tail[lane] - expect_head[lane];
   endfunction
 
   function automatic void flush_core();
+    core_flushes++;
     for (int n = 0; n < lane_total; n++) begin
       frames_dropped += expect_count(n);
       expect_head[n] = expect_tail[n];
@@ -694,21 +711,32 @@ module sakaraha_ecc_tb;
   // releases it four edges after rst_n rises. From the third edge with rst_n
   // low to the third edge after release the core is in reset for certain.
 
+  // A pulse on rst_n between two edges clears the synchronizer's first
+  // stages, so the core is in reset at the third and fourth edges after it.
+  always @(negedge rst_n) reset_fell = 1;
+
   always @(posedge clk) begin
     cycle++;
     if (!rst_n) begin
       core_low_edges++;
       core_high_edges = 0;
+      reset_fell = 0;
     end else begin
       core_high_edges++;
       core_low_edges = 0;
     end
-    if (core_low_edges == 3) flush_core();
+    if (reset_fell) begin
+      reset_fell = 0;
+      runt_edges = 1;
+    end else if (runt_edges > 0) begin
+      runt_edges = runt_edges == 4 ? 0 : runt_edges + 1;
+    end
+    if (core_low_edges == 3 || runt_edges == 3) flush_core();
 
     // From a random start the synchronizer needs its first edges to clear,
     // so the first reset is judged from its sixth edge.
     if (core_low_edges == 6) core_checks_on = 1;
-    core_in_reset = core_low_edges >= 3 || (core_high_edges >= 1 && core_high_edges <= 3);
+    core_in_reset = core_low_edges >= 3 || (core_high_edges >= 1 && core_high_edges <= 3) || runt_edges >= 3;
 
     if (core_checks_on) begin
       if (core_in_reset && (lane_tready != 0 || out_tvalid != 0))
@@ -720,6 +748,23 @@ module sakaraha_ecc_tb;
         check_lane_input(n);
       end
       for (int p = 0; p < port_total; p++) check_port_output(p);
+
+      // quiet lane: no ready before the valid, first beat two edges after it
+      if (quiet_lane >= 0 && quiet_taken_cycle < 0) begin
+        if (lane_tready[quiet_lane] && (quiet_valid_cycle < 0 || cycle < quiet_valid_cycle + 2))
+          fail($sformatf("quiet lane %0d: lane_tready high at cycle %0d, valid first seen at %0d",
+                         quiet_lane, cycle, quiet_valid_cycle));
+        if (lane_tvalid[quiet_lane] && quiet_valid_cycle < 0) quiet_valid_cycle = cycle;
+        if (lane_tvalid[quiet_lane] && lane_tready[quiet_lane]) quiet_taken_cycle = cycle;
+      end
+
+      for (int p = 0; p < port_total; p++) begin
+        if (out_tvalid[p] && out_tuser[2*p+1]) begin
+          if (out_tready[p]) status_beats[p]++;
+          else if (status_hold[p]) status_wait[p]++;
+        end
+        if (status_wait[p] >= 60) status_hold[p] <= 0;
+      end
     end
 
     for (int n = 0; n < lane_total; n++) drive_lane(n);
@@ -1001,6 +1046,71 @@ module sakaraha_ecc_tb;
     end else begin
       fail("latency: no frame delivered");
     end
+
+    test_quiet_lane();
+    test_status_hold();
+  endtask
+
+  // An enabled lane with no frame and lane_tvalid low keeps lane_tready low,
+  // and takes the first beat on the second edge after lane_tvalid rises.
+  task automatic test_quiet_lane();
+    int quiet_lanes [3] = '{3, 6, 0};
+    int idle_cycles [3] = '{40, 300, 5};
+    int list_length = 3;
+    int job;
+
+    for (int i = 0; i < list_length; i++) begin
+      int n = quiet_lanes[i];
+      wait_quiet(3000, "before quiet lane");
+      quiet_valid_cycle = -1;
+      quiet_taken_cycle = -1;
+      quiet_lane = n;
+      wait_cycles(idle_cycles[i]);
+      job = random_error_job("offered to a quiet lane", 1 + i, 0);
+      send(n, job);
+      wait_cycles(20);
+      if (quiet_valid_cycle < 0 || quiet_taken_cycle < 0)
+        fail($sformatf("quiet lane %0d: no beat taken (valid first seen at %0d)", n, quiet_valid_cycle));
+      else if (quiet_taken_cycle != quiet_valid_cycle + 2)
+        fail($sformatf("quiet lane %0d: first beat taken %0d edges after lane_tvalid was first seen, not 2",
+                       n, quiet_taken_cycle - quiet_valid_cycle));
+      $display("quiet lane %0d after %0d idle cycles: first beat taken %0d edges after lane_tvalid rose",
+               n, idle_cycles[i], quiet_taken_cycle - quiet_valid_cycle);
+      quiet_lane = -1;
+      wait_quiet(3000, "frame on a quiet lane");
+      if (!job_delivered[job]) fail($sformatf("quiet lane %0d: frame never delivered", n));
+    end
+    check_counters("quiet lane");
+  endtask
+
+  // The status beat waits at the pins for about 60 cycles with nothing else
+  // pending: it must stay valid and unchanged and leave exactly once.
+  task automatic test_status_hold();
+    int hold_lanes [3] = '{2, 5, 7};
+    int list_length = 3;
+    int job;
+    int port;
+
+    for (int i = 0; i < list_length; i++) begin
+      int n = hold_lanes[i];
+      port = n / 4;
+      wait_quiet(3000, "before status hold");
+      job = i == 1 ? new_job("status held, clean") : random_error_job("status held", 2 * i + 1, 0);
+      status_wait[port] = 0;
+      status_beats[port] = 0;
+      status_hold[port] = 1;
+      send(n, job);
+      wait_quiet(3000, "status hold");
+      wait_cycles(200);
+      if (status_wait[port] < 60)
+        fail($sformatf("lane %0d: status beat waited %0d cycles, not 60", n, status_wait[port]));
+      if (status_beats[port] != 1)
+        fail($sformatf("lane %0d: %0d status beats for one frame", n, status_beats[port]));
+      if (!job_delivered[job]) fail($sformatf("lane %0d: frame with a held status beat never delivered", n));
+      if (status_hold[port]) fail("bench: status hold never released");
+      $display("lane %0d: status beat held %0d cycles, %0d status beats", n, status_wait[port], status_beats[port]);
+    end
+    check_counters("status hold");
   endtask
 
   // Every lane offers a beat every cycle, every frame in error, lanes aligned.
@@ -1191,6 +1301,131 @@ module sakaraha_ecc_tb;
     join
     wait_quiet(6000, "first cycle after core reset");
     check_counters("first cycle after core reset");
+
+    test_snapshot_reset();
+    test_runt_reset();
+  endtask
+
+  function automatic void save_counters(output logic [31:0] saved [21]);
+    for (int n = 0; n < lane_total; n++) begin
+      saved[n] = frames_in[n];
+      saved[8 + n] = framing_errors[n];
+    end
+    saved[16] = frames_clean;
+    saved[17] = frames_corrected;
+    saved[18] = frames_uncorrectable;
+    saved[19] = rows_corrected;
+    saved[20] = bits_corrected;
+  endfunction
+
+  function automatic logic [11:0] counter_address(int index);
+    if (index < 8) return ADDR_FRAMES_IN + 12'(4 * index);
+    if (index < 16) return ADDR_FRAMING_ERRORS + 12'(4 * (index - 8));
+    return ADDR_FRAMES_CLEAN + 12'(4 * (index - 16));
+  endfunction
+
+  // A SNAPSHOT write meets a core reset at offsets across the write. Either
+  // the write ends without an error and the snapshot holds the counts from
+  // before the reset, or it ends with pslverr and the snapshot is unchanged.
+  task automatic test_snapshot_reset();
+    logic [31:0] earlier [21];
+    logic [31:0] counts [21];
+    logic [31:0] value;
+    bit error;
+    bit matches_earlier;
+    bit matches_counts;
+    int completed = 0;
+    int refused = 0;
+    real offset_ns;
+    string held;
+
+    set_ready(0, 1, 100);
+    set_all_pace(PACE_FULL, 100);
+    for (int n = 0; n < lane_total; n++) cut_on_reset[n] = 1;
+    // fine steps over the window where the outcome turns
+    for (int step = 0; step < 28; step++) begin
+      offset_ns = step < 24 ? 0.9 * step : 2.7 * (step - 16);
+      wait_cycles(100);
+      apb_write(ADDR_SNAPSHOT, 0);
+      save_counters(earlier);
+      for (int n = 0; n < lane_total; n++)
+        send(n, (n + step) % 3 == 0 ? new_job("before snapshot") : random_error_job("before snapshot", 1 + random_below(6), 0));
+      wait_quiet(3000, "traffic before snapshot and core reset");
+      save_counters(counts);
+
+      fork
+        apb_access(1, ADDR_SNAPSHOT, 0, value, error);
+        begin
+          wait (apb_psel && apb_pwrite && apb_paddr == ADDR_SNAPSHOT);
+          #(offset_ns);
+          rst_n = 0;
+          repeat (20) @(posedge clk);
+          #(clk_period_ns * 0.61);
+          rst_n = 1;
+        end
+      join
+      if (!rst_n) wait (rst_n);
+      wait_cycles(40);
+
+      matches_earlier = 1;
+      matches_counts = 1;
+      for (int i = 0; i < 21; i++) begin
+        apb_read(counter_address(i), value);
+        if (value != earlier[i]) matches_earlier = 0;
+        if (value != counts[i]) matches_counts = 0;
+        if (error ? value != earlier[i] : value != counts[i])
+          fail($sformatf("core reset %0.1f ns into a SNAPSHOT write (pslverr %0d): counter 0x%03h reads %0d, count before the reset %0d, earlier snapshot %0d",
+                         offset_ns, error, counter_address(i), value, counts[i], earlier[i]));
+      end
+      if (error) refused++;
+      else completed++;
+      held = matches_counts ? "the counts before the reset" : matches_earlier ? "the earlier snapshot" : "a mixture";
+      $display("core reset %0.1f ns into a SNAPSHOT write: pslverr %0d, snapshot holds %s", offset_ns, error, held);
+      check_counters("after a core reset into a SNAPSHOT write");
+    end
+    $display("SNAPSHOT write against core reset: %0d completed, %0d refused", completed, refused);
+    if (completed == 0 || refused == 0) fail("SNAPSHOT against core reset: the offsets did not give both outcomes");
+  endtask
+
+  // An rst_n pulse shorter than a clk cycle in mid-traffic is a full core
+  // reset: frames in flight dropped, counters cleared, traffic resumes.
+  task automatic test_runt_reset();
+    logic [31:0] taken;
+    int dropped;
+    int flushes;
+    real widths_ns [2] = '{0.27, 0.02};
+    int list_length = 2;
+
+    set_ready(1, 1, 70);
+    set_all_pace(PACE_FULL, 100);
+    for (int i = 0; i < list_length; i++) begin
+      for (int n = 0; n < lane_total; n++) begin
+        cut_on_reset[n] = 0;
+        for (int f = 0; f < 3; f++) send(n, random_error_job("runt reset traffic", random_below(7), 0));
+      end
+      taken = frames_in[0];
+      wait (frames_in[0] >= taken + 1);
+      // the second pulse comes with the ports stopped, so that complete
+      // frames wait in the lanes
+      if (i == 1) set_ready(0, 0, 100);
+      wait_cycles(150 + random_below(50));
+      dropped = frames_dropped;
+      flushes = core_flushes;
+      @(posedge clk);
+      #(clk_period_ns * 0.3);
+      $display("rst_n pulse of %0.2f ns in mid-traffic at %0.3f ns", widths_ns[i], $realtime);
+      rst_n = 0;
+      #(widths_ns[i]);
+      rst_n = 1;
+      wait_cycles(10);
+      if (core_flushes != flushes + 1) fail($sformatf("runt reset: the bench took %0d core resets, not one", core_flushes - flushes));
+      $display("runt reset dropped %0d frames", frames_dropped - dropped);
+      if (i == 1 && frames_dropped == dropped) fail("bench: no complete frame waited at the runt reset");
+      set_ready(1, 1, 70);
+      for (int n = 0; n < lane_total; n++) send(n, random_error_job("after runt reset", 1 + random_below(6), 0));
+      wait_quiet(12000, "after runt reset");
+      check_counters("after runt reset");
+    end
   endtask
 
   // APB reset alone in mid-traffic.
@@ -1244,6 +1479,9 @@ module sakaraha_ecc_tb;
     longint lane2_handshakes;
     int job;
     int list_length = 5;
+    int held_jobs [$];
+    int waited;
+    logic [31:0] held_frames_in;
 
     // map
     expect_register(ADDR_ID, ID_VALUE, "ID");
@@ -1323,6 +1561,43 @@ module sakaraha_ecc_tb;
     wait_quiet(6000, "decoder 1 alone");
     apb_write(ADDR_CTRL, CTRL_DEFAULT);
     check_counters("registers");
+
+    // both decoders disabled for a long while: errored frames on four lanes
+    // wait without a beat at either port, and leave corrected once re-enabled
+    apb_write(ADDR_CTRL, 32'h0FF);
+    wait_cycles(20);
+    held_frames_in = frames_in[0] + frames_in[2] + frames_in[4] + frames_in[6];
+    for (int n = 0; n < lane_total; n += 2) begin
+      for (int f = 0; f < 2; f++) begin
+        job = random_error_job("errored, decoders disabled", 1 + random_below(6), 0);
+        held_jobs.push_back(job);
+        send(n, job);
+      end
+    end
+    waited = 0;
+    while (frames_in[0] + frames_in[2] + frames_in[4] + frames_in[6] < held_frames_in + 8 && waited < 3000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited == 3000) fail("decoders disabled: the lanes did not take eight frames");
+    for (int c = 0; c < 6000; c++) begin
+      @(posedge clk);
+      if (out_tvalid != 0) begin
+        fail($sformatf("out_tvalid %b with both decoders disabled, %0d cycles after the frames were taken", out_tvalid, c));
+        break;
+      end
+    end
+    foreach (held_jobs[i]) begin
+      if (job_delivered[held_jobs[i]]) fail("errored frame left while both decoders were disabled");
+    end
+    $display("decoders disabled: %0d errored frames held for 6000 cycles", held_jobs.size());
+    apb_write(ADDR_CTRL, CTRL_DEFAULT);
+    wait_quiet(4000, "decoders enabled again");
+    foreach (held_jobs[i]) begin
+      if (!job_delivered[held_jobs[i]]) fail("frame held with decoders disabled was not delivered after re-enable");
+      else if (job_verdict[held_jobs[i]] != CORRECTED) fail("bench: held frame is not a corrected one");
+    end
+    check_counters("decoders disabled and enabled again");
   endtask
 
   // Memory BIST: refused, passing, aborted by each reset.
@@ -1463,11 +1738,14 @@ module sakaraha_ecc_tb;
   endfunction
 
   // Memory BIST over macros that read one bit stuck (the macro models'
-  // +macro_fault): the faulty macros, and only those, must fail.
+  // +macro_fault): the faulty macros, and only those, must fail. With
+  // +macro_fault_runs=1 the fault is gone for the second run, which must
+  // then pass on every macro.
   task automatic test_bist_fault();
     string names;
     logic [31:0] expected;
     longint start_cycle;
+    int fault_runs = -1;
 
     if (!$value$plusargs("macro_fault=%s", names)) begin
       fail("bist_fault needs +macro_fault");
@@ -1483,7 +1761,13 @@ module sakaraha_ecc_tb;
     first_activity_cycle = -1;
     wait_bist_done(start_cycle, 1, expected);
 
-    // a second run gives the same result
+    // a second run gives the same result, or a pass once the fault is gone
+    void'($value$plusargs("macro_fault_runs=%d", fault_runs));
+    if (fault_runs == 1) begin
+      expected = BIST_ALL_PASSED;
+      $display("fault removed after the first run, expected BIST_RESULT 0x%08h", expected);
+    end
+    else if (fault_runs >= 0) fail("bench: bist_fault takes +macro_fault_runs=1 only");
     wait_cycles(50);
     start_bist(start_cycle);
     wait_bist_done(start_cycle, 0, expected);
@@ -1624,6 +1908,8 @@ module sakaraha_ecc_tb;
       last_handshake_cycle[n] = -1;
     end
     for (int p = 0; p < port_total; p++) begin
+      status_wait[p] = 0;
+      status_beats[p] = 0;
       ready_mode[p] = 0;
       ready_level[p] = 1;
       ready_percent[p] = 100;
@@ -1647,9 +1933,9 @@ module sakaraha_ecc_tb;
       "saturate": watchdog_cycles = 20000;
       "workload": watchdog_cycles = 20000;
       "random": watchdog_cycles = 60000;
-      "core_reset": watchdog_cycles = 40000;
+      "core_reset": watchdog_cycles = 90000;
       "apb_reset": watchdog_cycles = 30000;
-      "registers": watchdog_cycles = 40000;
+      "registers": watchdog_cycles = 60000;
       "bist": watchdog_cycles = 80000;
       "bist_fault": watchdog_cycles = 20000;
       "framing": watchdog_cycles = 30000;

@@ -15,11 +15,17 @@ module fakeram_256x64 (
   // names such as u_buf_lo, gives every macro inside a named wrapper one read
   // bit stuck, so that the BIST must fail on it. Without the plusarg the model
   // is the plain one that the gate-level runs also use.
+  // With +macro_fault_runs=N as well, the fault acts only until the first write
+  // of BIST run N+1. The model counts the BIST's solid-word writes, five to an
+  // address in March C- (1280 a run here), so an aborted run or traffic with
+  // solid words between runs shifts that point.
   reg [8*512-1:0] fault_list;
   reg [8*512-1:0] fault_path;
   integer fault_bit;
   integer fault_sum;
   integer fault_index;
+  integer fault_runs;
+  integer solid_writes;
   reg fault_value;
 
   // Name of the instance above this one, from a path ending in WRAPPER.u_ram.
@@ -74,6 +80,9 @@ module fakeram_256x64 (
     fault_bit = -1;
     fault_value = 1'b0;
     fault_list = 0;
+    fault_runs = -1;
+    solid_writes = 0;
+    if (!$value$plusargs("macro_fault_runs=%d", fault_runs)) fault_runs = -1;
     fault_path = 0;
     if ($value$plusargs("macro_fault=%s", fault_list)) begin
       $sformat(fault_path, "%m");
@@ -93,9 +102,10 @@ module fakeram_256x64 (
     if (ce_in) begin
       if (we_in) begin
         mem[addr_in] <= wd_in;
+        if (wd_in == 64'd0 || wd_in == ~64'd0) solid_writes = solid_writes + 1;
       end else begin
         rd_out <= mem[addr_in];
-        if (fault_bit >= 0) rd_out[fault_bit] <= fault_value;
+        if (fault_bit >= 0 && (fault_runs < 0 || solid_writes <= fault_runs * 1280)) rd_out[fault_bit] <= fault_value;
       end
     end
   end

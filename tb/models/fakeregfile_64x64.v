@@ -18,11 +18,17 @@ module fakeregfile_64x64 (
   // names such as u_buf_lo, gives every macro inside a named wrapper one read
   // bit stuck, so that the BIST must fail on it. Without the plusarg the model
   // is the plain one that the gate-level runs also use.
+  // With +macro_fault_runs=N as well, the fault acts only until the first write
+  // of BIST run N+1. The model counts the BIST's solid-word writes, five to an
+  // address in March C- (320 a run here), so an aborted run or traffic with
+  // solid words between runs shifts that point.
   reg [8*512-1:0] fault_list;
   reg [8*512-1:0] fault_path;
   integer fault_bit;
   integer fault_sum;
   integer fault_index;
+  integer fault_runs;
+  integer solid_writes;
   reg fault_value;
 
   // Name of the instance above this one, from a path ending in WRAPPER.u_ram.
@@ -77,6 +83,9 @@ module fakeregfile_64x64 (
     fault_bit = -1;
     fault_value = 1'b0;
     fault_list = 0;
+    fault_runs = -1;
+    solid_writes = 0;
+    if (!$value$plusargs("macro_fault_runs=%d", fault_runs)) fault_runs = -1;
     fault_path = 0;
     if ($value$plusargs("macro_fault=%s", fault_list)) begin
       $sformat(fault_path, "%m");
@@ -94,6 +103,7 @@ module fakeregfile_64x64 (
   always @(posedge wclk) begin
     if (wen_in) begin
       mem[waddr_in] <= (wdata_in & wmask_in) | (mem[waddr_in] & ~wmask_in);
+      if (wdata_in == 64'd0 || wdata_in == ~64'd0) solid_writes = solid_writes + 1;
     end
   end
 
@@ -102,7 +112,7 @@ module fakeregfile_64x64 (
   always @(posedge rclk) begin
     if (ren_in) begin
       rdata_out <= mem[raddr_in];
-      if (fault_bit >= 0) rdata_out[fault_bit] <= fault_value;
+      if (fault_bit >= 0 && (fault_runs < 0 || solid_writes <= fault_runs * 320)) rdata_out[fault_bit] <= fault_value;
     end
   end
 
