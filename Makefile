@@ -149,6 +149,14 @@ $(BUILD)/picture/$(DESIGN)_place.png: $(FLOW)/place/$(DESIGN).odb flow/picture.t
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW)/place/$(DESIGN).def PICTURE_PNG=$@ \
 		openroad -exit flow/picture.tcl > $(@D)/picture.log 2>&1
 
+# The README's picture is this one, copied to runs/layout.png.
+layout-picture: $(BUILD)/picture/$(DESIGN)_final.png
+
+$(BUILD)/picture/$(DESIGN)_final.png: $(FLOW)/final/$(DESIGN).odb flow/picture.tcl
+	mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen PICTURE_ROUTED=1 PICTURE_DEF=$(FLOW)/final/$(DESIGN).def PICTURE_PNG=$@ \
+		openroad -exit flow/picture.tcl > $(@D)/picture_final.log 2>&1
+
 versions:
 	$(TOOL_VERSIONS)
 

@@ -748,3 +748,130 @@ Test
   ``lane_tready`` and ``out_tvalid`` stay low whatever the configuration says,
   and a core or APB reset aborts it. It runs March C- on all 19 macros at once
   and reports a pass bit for each macro.
+
+Size
+----
+
+The first synthesis of the whole RTL (commit 4d7e418, ``make synth counts``)
+counted 102,199 cells. By unit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells
+     - flops
+     - area (um2)
+   * - lanes (8)
+     - 19,254
+     - 4,752
+     - 2,969
+   * - syndrome queue
+     - 2,586
+     - 560
+     - 409
+   * - outer decoders (2)
+     - 59,359
+     - 2,716
+     - 7,359
+   * - port gathers (2)
+     - 12,523
+     - 4,832
+     - 2,391
+   * - output ports (2)
+     - 2,948
+     - 826
+     - 447
+   * - APB
+     - 5,251
+     - 1,509
+     - 797
+   * - BIST
+     - 265
+     - 61
+     - 41
+   * - reset synchronizers
+     - 13
+     - 8
+     - 3
+
+``NUM_DECODERS`` is 2. One decoder would come nearer the planned 85,000
+cells (about 72,800), but it clears one errored frame every 68 cycles while
+the lanes deliver one every 54.4 at channel rate, so the frame interval goal
+decides. The planned size is therefore about 103,500 synthesized cells (the
+RTL at freeze) and about 122,000 placed cells with scan, the clock tree and
+repair buffers. The decoders are 57% of the logic, because each carries 38
+GF(2^16) multipliers in its 19 processing elements. At under 105,000 logic
+cells the block stays one flat level.
+
+Floorplan
+---------
+
+The outline is computed from the synthesized area (cells with scan flops,
+14,845 um2, and the 19 macros, 11,938 um2) at 62% starting utilization and
+an aspect of 2:1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - die
+     - 300.78 x 150.39 um
+   * - core
+     - 296.46 x 146.07 um (43,304 um2), 2.16 um inside the die
+   * - starting utilization
+     - 61.8% (62.3% with taps)
+   * - lane band
+     - the south 84 um: each lane's two buffer macros stacked flush with the south core edge, lanes paired around a shared logic strip of 30.6 um
+   * - macro orientation
+     - even lanes mirrored (MY), odd lanes not, so every lane's pins (left edge, M4) face its strip; queue macros in a column in the middle gap
+   * - north band
+     - the 62 um above the lane band: decoder 0 in the west half, decoder 1 in the east half, the output stages along the north edge
+   * - halos
+     - 2 um around each macro, kept free of cells and rows, for pin access, taps and hold buffers
+   * - pins
+     - ``lane_*`` on the south edge under each lane's strip, ``out_*`` on the north edge (port 0 west, port 1 east), APB, test, clocks and resets on the west edge
+
+After placement the lane band is 56.1% full and the 40 um column at the west
+end of the north band, where the APB registers sit, 61.3%. The decoders'
+region (the rest of the north band) is 60.6% full against the 60% planned,
+because the placer spreads cells to one density over the core and the whole
+design needs about 59% of the rows. That miss is listed as open with the
+attempts made.
+
+Routing, grid and drop
+~~~~~~~~~~~~~~~~~~~~~~
+
+- Signals use M1 to M7. A third of the M7 tracks (1,584 of 4,700) is kept free
+  in 24 vertical stripes of 66 tracks every 195, so no free span is wider than
+  8.3 um. The stripes are M7 routing blockages.
+- The grid has M1 and M2 rails, M5 and M6 straps (also over the macros, whose
+  supply pins are on M4), via stacks through M7 placed only between the
+  reserved stripes, and an M8 and M9 mesh of 1.6 um straps.
+- VDD and VSS bumps sit on M9 at 50 um pitch per rail (36 of each), each fed
+  as a 16 um pad footprint through up to eight points on the straps under it.
+- The drop is judged at 1.25 times full-load power against 3%, so the block
+  must stay within 2.4% at full load. The lane band carries about 1.7 W/mm2 of
+  macro power at the macros' every-cycle figures. A single feed point per bump
+  was estimated at 2.7% for such a density, and the pad footprint at about
+  1.3%. The first whole sign-off measured 0.70% on the worst rail.
+
+Clocking
+~~~~~~~~
+
+- ``clk`` enters on the west edge. Its tree is built from SLVT buffers, with
+  each root clock gate at its region's clock entry fed by an ungated trunk,
+  and each SRAM on a clock buffer of its own hung from the register tree.
+  After the tree the latency to the registers is 324 to 354 ps with 30 ps of
+  skew (``make ci``, RTL at freeze).
+- The port budgets count from the mean clock arrival at the registers, so a
+  root gate is clocked about 200 to 280 ps before its registers. Every gate's
+  enable therefore comes from a flop on the ungated clock.
+- ``apb_pclk`` has its own small tree (93 to 97 ps).
+
+RTL freeze
+----------
+
+The RTL is frozen at commit cdbafa7, with the outline above. Later RTL
+changes need a reason from a report, a review or a failing test.
