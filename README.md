@@ -38,6 +38,12 @@ Open items (`signoff/pending`):
 - `floorplan_decoders_region`: the decoders' region is 60.6% full at
   placement against the 60% planned; four floorplan changes missed it.
 
+Flat timing across a hierarchy does not apply: `sakaraha_ecc` is one flat
+level, so its sign-off timing is already flat. Clock skew and insertion delay
+at the port registers and the macros come from the sign-off `clocks` check
+(port skew 18 ps, latency 301 ps in run S); no script of our own reports them
+separately yet.
+
 Known weaknesses: about one three-bit row error in eight is miscorrected
 (a property of the inner code, see "Sakaraha-ECC specification"); two
 mutants survive that no port can show (the core reset synchronizer's first
