@@ -116,7 +116,7 @@ Runs
      - the read waits for the reset's end; ``CTRL`` back to 0x3FF; the snapshot and ``BIST_RESULT`` read 0; traffic continues and the counters, which the APB reset does not clear, still match
    * - ``+test=registers``
      - register map, then traffic with configuration changes
-     - ``ID``, reset values, ``CTRL`` write and read back, no wait states on plain registers, byte address bits 1:0 ignored, ``apb_pslverr`` and 0 on unmapped addresses and on writes to read-only registers; lane 2 disabled in mid-frame finishes that frame and takes no more beats; a ``SNAPSHOT`` in mid-traffic lies between the counts before and after the write and stays stable; with both decoders disabled an errored frame waits and a clean frame passes; decoder 0 alone and decoder 1 alone; with both decoders disabled (``CTRL`` 0x0FF) eight errored frames on lanes 0, 2, 4 and 6 give no ``out_tvalid`` for 6,000 cycles after the lanes took them, and all leave corrected once ``CTRL`` is 0x3FF again
+     - ``ID``, reset values, ``CTRL`` write and read back, no wait states on plain registers, byte address bits 1:0 ignored, ``apb_pslverr`` and 0 on unmapped addresses and on writes to read-only registers, 0 without an error on reads of ``SNAPSHOT`` and ``BIST_CTRL`` before and after a snapshot, ``STATUS`` 0 with the core idle before and after traffic; every register read is compared as a whole 32-bit word; lane 2 disabled in mid-frame finishes that frame and takes no more beats; a ``SNAPSHOT`` in mid-traffic lies between the counts before and after the write and stays stable; with both decoders disabled an errored frame waits and a clean frame passes; decoder 0 alone and decoder 1 alone; with both decoders disabled (``CTRL`` 0x0FF) eight errored frames on lanes 0, 2, 4 and 6 give no ``out_tvalid`` for 6,000 cycles after the lanes took them, and all leave corrected once ``CTRL`` is 0x3FF again
    * - ``+test=bist``
      - frames held behind ``out_tready[0]`` low, then BIST
      - a start while frames are held ends with ``apb_pslverr`` (R6); a full BIST passes on all 19 macros (``BIST_RESULT`` 0x7FFFF, ``STATUS`` done and passed); lanes enabled during BIST take no beat and no ``out_tvalid`` rises; an APB reset and a core reset in mid-BIST abort it (results read 0) and traffic flows afterwards; a last BIST passes
@@ -298,6 +298,50 @@ synchronizer's latency can differ by a cycle between chips. A check of their
 exact timing would test the synchronizer and not the specification, so none
 was written, and the mutant is listed under Not checked.
 
+Second draw
+~~~~~~~~~~~
+
+A later run of the sign-off mutant check left two survivors.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - status
+     - what the runs showed
+   * - 8 (all modules)
+     - ``ecc_apb``: bit 9 of the constant in ``counter_hit ? counter_word : 32'd0`` inverted in ``read_word``, so a read of a write-only register returns 0x0000_0200
+     - caught by ``+test=registers``
+     - "read of SNAPSHOT: pslverr 0 data 0x00000200" and the same for ``BIST_CTRL``, before and after a snapshot (four errors); the other eleven runs pass
+   * - 109 (control)
+     - ``ecc_apb``: ``u_apb.gate_open`` stuck at 1, so the root gate of the APB unit's core side never closes
+     - survives; no port shows it
+     - all twelve runs pass (see below)
+
+Mutant 8 survived because no run read ``SNAPSHOT`` or ``BIST_CTRL``. Unmapped
+addresses take the same branch but their read data is forced to 0 by the
+error path. The ``registers`` run now reads both write-only registers and
+compares the whole word, and every ``STATUS`` read in the runs is compared in
+all bits whose value is known at that point. To see the new check fail, the
+mutation was made by hand in a scratch copy of the RTL and the ``registers``
+run, then all twelve runs, were run on it. The RTL's assertions were left in
+for this copy, and none of them fired.
+
+Mutant 109 only adds clock edges to the core side of ``u_apb``. Every register
+behind that gate holds its value on an edge where the wake terms of the cycle
+before were all low: the handshake flops move only while a request and its
+acknowledge differ, the counters only on an event or a pending carry, and the
+snapshot adds a pending carry as it copies. From a reading of the RTL, the
+one change that reaches the handshakes is that a request from the APB side is served one ``clk`` cycle earlier, because the
+enable flop no longer adds its cycle. That answer crosses back to ``apb_pclk``
+through a synchronizer, and the interface bounds the crossing from above only,
+as for mutant 14. The gate itself drives no port. A check on
+``u_apb.gate_open`` would need a probe of an internal net, which the netlist
+runs do not keep under that name, so none was written and the mutant is listed under
+Not checked. The mutation (``gate_open`` tied to 1) was made by hand in a
+scratch copy, and all twelve runs pass on it.
+
 Not checked
 -----------
 
@@ -306,11 +350,12 @@ Not checked
 - Miscorrection beyond the one case that the model yields (three bits in row 0
   read as a two-bit pattern). Seven or more bad rows that decode to a wrong
   codeword were not found by the model in its runs and are not constructed.
-- ``STATUS`` bit 1 (configuration not yet taken) is only seen at 0 after start.
+- ``STATUS`` bit 1 (configuration not yet taken) is only seen at 0 when the
+  core is idle. It is masked in the other ``STATUS`` reads (during a core
+  reset, after an APB reset and in the BIST runs), which follow a reset or a
+  ``CTRL`` write closely.
   Whether the core takes the default configuration after an APB reset alone is
   not specified, so the runs write ``CTRL`` again after one.
-- Reads of the write-only ``SNAPSHOT`` and ``BIST_CTRL`` registers, whose
-  result the interface does not give.
 - Scan shift.
 - The BIST is run against one fault (a stuck read bit), with the same faulty
   wrappers in every lane. Faults that March C- finds only in some lanes, or
@@ -320,6 +365,9 @@ Not checked
   APB handshake ("Sakaraha-ECC specification", section Clocks, resets and
   modes), and the interface bounds that crossing only from above, so a release
   one ``clk`` cycle early changes no check. See Mutants.
+- The closing of the APB unit's core-side root gate (mutant 109 of the second
+  draw). It changes no port beyond a crossing that the interface bounds from
+  above only. See Mutants.
 - No APB access is started while the APB domain itself is in reset, because a
   master on the same reset would be held too.
 - The new checks of the quiet lane, the held status beat, the long decoder

@@ -1257,7 +1257,7 @@ module sakaraha_ecc_tb;
         // APB during the core reset: core-side accesses fail, CTRL works
         wait_apb_cycles(6);
         apb_read(ADDR_STATUS, value);
-        if (!value[0]) fail($sformatf("STATUS 0x%08h does not show the core in reset", value));
+        if (value[31:2] != 0 || !value[0]) fail($sformatf("STATUS 0x%08h does not show the core in reset alone", value));
         apb_access(1, ADDR_SNAPSHOT, 0, value, error);
         if (!error) fail("SNAPSHOT write during a core reset did not end with pslverr");
         apb_access(1, ADDR_BIST_CTRL, 1, value, error);
@@ -1461,7 +1461,7 @@ module sakaraha_ecc_tb;
     expect_register(ADDR_FRAMES_IN, 0, "FRAMES_IN[0] snapshot after APB reset");
     expect_register(ADDR_BIST_RESULT, 0, "BIST_RESULT after APB reset");
     apb_read(ADDR_STATUS, value);
-    if (value[4:2] != 0) fail($sformatf("STATUS 0x%08h shows BIST after an APB reset", value));
+    if (value[31:2] != 0) fail($sformatf("STATUS 0x%08h shows BIST after an APB reset", value));
 
     wait_quiet(12000, "after APB reset");
     check_counters("after APB reset");
@@ -1497,7 +1497,7 @@ module sakaraha_ecc_tb;
     expect_register(ADDR_CTRL, 32'h3FF, "CTRL after write of all ones");
     for (int i = 0; i < list_length; i++) begin
       apb_access(0, bad_addresses[i], 0, value, error);
-      if (!error || value != 0)
+      if (!error || value !== 0)
         fail($sformatf("read of unmapped 0x%03h: pslverr %0d data 0x%08h", bad_addresses[i], error, value));
       apb_access(1, bad_addresses[i], 32'h0, value, error);
       if (!error) fail($sformatf("write of unmapped 0x%03h did not end with pslverr", bad_addresses[i]));
@@ -1509,6 +1509,16 @@ module sakaraha_ecc_tb;
     expect_register(ADDR_ID, ID_VALUE, "ID after a write");
     expect_register(ADDR_CTRL, 32'h3FF, "CTRL after writes elsewhere");
     check_counters("registers before traffic");
+
+    // write-only registers read 0 without an error, before and after a snapshot
+    for (int i = 0; i < 2; i++) begin
+      apb_access(0, ADDR_SNAPSHOT, 0, value, error);
+      if (error || value !== 0) fail($sformatf("read of SNAPSHOT: pslverr %0d data 0x%08h", error, value));
+      apb_access(0, ADDR_BIST_CTRL, 0, value, error);
+      if (error || value !== 0) fail($sformatf("read of BIST_CTRL: pslverr %0d data 0x%08h", error, value));
+      if (i == 0) apb_write(ADDR_SNAPSHOT, 0);
+    end
+    expect_register(ADDR_STATUS, 0, "STATUS with the core idle");
 
     // lane 2 disabled in mid-frame: the frame completes, then nothing
     set_ready(0, 1, 100);
@@ -1561,6 +1571,8 @@ module sakaraha_ecc_tb;
     wait_quiet(6000, "decoder 1 alone");
     apb_write(ADDR_CTRL, CTRL_DEFAULT);
     check_counters("registers");
+    expect_register(ADDR_STATUS, 0, "STATUS after the decoder traffic");
+    expect_register(ADDR_BIST_RESULT, 0, "BIST_RESULT after the decoder traffic");
 
     // both decoders disabled for a long while: errored frames on four lanes
     // wait without a beat at either port, and leave corrected once re-enabled
@@ -1611,6 +1623,7 @@ module sakaraha_ecc_tb;
       read_start = cycle;
       apb_read(ADDR_STATUS, value);
       polls++;
+      if (value[31:5] != 0 || value[0]) fail($sformatf("STATUS 0x%08h during BIST", value));
       if (value[3]) break;
       if (!value[2]) begin
         fail($sformatf("STATUS 0x%08h: BIST neither busy nor done", value));
@@ -1623,7 +1636,7 @@ module sakaraha_ecc_tb;
       end
       wait_apb_cycles(20);
     end
-    if (value[2] || value[4] != (expected_result == BIST_ALL_PASSED))
+    if (value[31:2] != {27'd0, expected_result == BIST_ALL_PASSED, 2'b10})
       fail($sformatf("STATUS 0x%08h after BIST: expected done, passed %0d", value, expected_result == BIST_ALL_PASSED));
     expect_register(ADDR_BIST_RESULT, expected_result, "BIST_RESULT");
     $display("BIST done after %0d cycles, %0d status reads", cycle - start_cycle, polls);
@@ -1659,7 +1672,7 @@ module sakaraha_ecc_tb;
     apb_access(1, ADDR_BIST_CTRL, 1, value, error);
     if (!error) fail("BIST start accepted while frames were held");
     apb_read(ADDR_STATUS, value);
-    if (value[2] || value[3]) fail($sformatf("STATUS 0x%08h after a refused BIST start", value));
+    if (value[31:2] != 0 || value[0]) fail($sformatf("STATUS 0x%08h after a refused BIST start", value));
     ready_level[0] = 1;
     wait_quiet(3000, "held frames");
 
@@ -1679,10 +1692,10 @@ module sakaraha_ecc_tb;
     start_bist(start_cycle);
     wait_apb_cycles(40);
     apb_read(ADDR_STATUS, value);
-    if (!value[2]) fail($sformatf("STATUS 0x%08h: BIST not busy before the APB reset", value));
+    if (value[31:2] != 1 || value[0]) fail($sformatf("STATUS 0x%08h: BIST not busy before the APB reset", value));
     pulse_apb_reset(10);
     apb_read(ADDR_STATUS, value);
-    if (value[4:2] != 0) fail($sformatf("STATUS 0x%08h after an APB reset in mid-BIST", value));
+    if (value[31:2] != 0) fail($sformatf("STATUS 0x%08h after an APB reset in mid-BIST", value));
     expect_register(ADDR_BIST_RESULT, 0, "BIST_RESULT after an APB reset in mid-BIST");
     expect_register(ADDR_CTRL, CTRL_DEFAULT, "CTRL after an APB reset in mid-BIST");
     apb_write(ADDR_CTRL, CTRL_DEFAULT);
@@ -1697,7 +1710,7 @@ module sakaraha_ecc_tb;
     pulse_core_reset(60);
     wait_cycles(40);
     apb_read(ADDR_STATUS, value);
-    if (value[4:2] != 0) fail($sformatf("STATUS 0x%08h after a core reset in mid-BIST", value));
+    if (value[31:2] != 0) fail($sformatf("STATUS 0x%08h after a core reset in mid-BIST", value));
     expect_register(ADDR_BIST_RESULT, 0, "BIST_RESULT after a core reset in mid-BIST");
     apb_write(ADDR_CTRL, CTRL_DEFAULT);
     for (int n = 0; n < lane_total; n++) send(n, random_error_job("after core reset in BIST", 1 + random_below(6), 0));
