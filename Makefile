@@ -30,7 +30,7 @@ signoff:
 	$(MAKE) gds views
 	status=0; \
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$(DESIGN) || status=1; \
-	$(MAKE) -k scan-sim power-figures ir-map reset-xcheck own-figures || status=1; \
+	$(MAKE) -k scan-sim power-figures ir-map reset-xcheck own-figures clock-report || status=1; \
 	exit $$status
 
 # SYNTHESIS

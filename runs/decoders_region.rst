@@ -57,8 +57,20 @@ Each was placed from the same netlist and read by the same check.
    * - a partial placement blockage of 55% over the decoders' region
      - not placed
      - the placer took the blockage as full and raised its target to 0.81
+   * - one site of padding on the right of each of the decoders' 59,438
+       cells (named by the unit count of the netlist), through the final stage
+     - 59.2% (lane band 57.9%, west column 61.9%)
+     - the placer raised its target to 0.62; setup at placement +7.9 ps
+       against +17.9 without padding; the mean clock arrival at the final
+       stage rose from 343.7 to 377.0 ps, which the bound on the core reset
+       input counts, so that path ended at -8.9 ps (with the reset
+       synchronizer moved next to its pin; -18.2 ps without) against +39.7,
+       and the worst core path at +4.1 ps against +11.2
 
-We kept the floorplan without regions. The density stays a listed miss in
+The padding run (flow of commit eb43955, eight threads, its own build folder)
+was the only one to meet the rule, and it gave back 7 ps of the core's setup
+margin and the whole margin of the core reset input. We kept the floorplan
+without regions or padding. The density stays a listed miss in
 ``signoff/pending`` with its figure; on the netlist of the ``make ci`` run from
 a clean build (103,504 cells, die 300.24 x 150.12 um) it reads 61.0%. A fence of the decoders alone would clear
 the rule (their cells fill about 45% of the region) but would push the gathers

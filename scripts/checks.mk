@@ -20,9 +20,9 @@ IR_SIGNOFF = $(BUILD)/signoff/$(DESIGN)/ir
 IR_OWN = $(BUILD)/ir/$(CHECK_STAGE)
 IR_PICTURE = $(BUILD)/picture/$(DESIGN)_ir.png
 
-.PHONY: scan-sim power-figures ir-map reset-xcheck own-figures
+.PHONY: scan-sim power-figures ir-map reset-xcheck own-figures clock-report
 
-scan-sim power-figures ir-map own-figures $(GATE_NETLIST): THREADS = 4
+scan-sim power-figures ir-map own-figures clock-report $(GATE_NETLIST): THREADS = 4
 
 # GATE-LEVEL NETLIST
 $(GATE_NETLIST): $(CHECK_DB) scripts/write_netlist.tcl
@@ -76,3 +76,16 @@ own-figures: $(CHECK_DB) scripts/own_figures.tcl
 	mkdir -p $(dir $(FIGURES))
 	FIGURES_DB=$(CHECK_DB) FIGURES_OUT=$(FIGURES) $(LAYOUT) scripts/own_figures.tcl > $(FIGURES:.txt=.log) 2>&1; \
 		status=$$?; grep -E "^(FIGURE|OWN FIGURES|core)" $(FIGURES:.txt=.log); exit $$status
+
+# CLOCK INSERTION AND SKEW
+# Late clock arrivals at the port registers, the macros and all registers,
+# one corner a session, from the database and its extracted parasitics.
+CLOCK_REPORTS = $(BUILD)/figures/clock_slow.txt $(BUILD)/figures/clock_fast.txt
+
+clock-report: $(CLOCK_REPORTS)
+
+$(BUILD)/figures/clock_%.txt: $(CHECK_DB) scripts/clock_report.tcl
+	mkdir -p $(@D)
+	CLOCK_DB=$(CHECK_DB) CLOCK_SPEF=$(FLOW)/$(CHECK_STAGE)/$(DESIGN).spef CLOCK_CORNER=$* CLOCK_OUT=$@ \
+		$(LAYOUT) scripts/clock_report.tcl > $(@:.txt=.log) 2>&1; \
+		status=$$?; grep -E "^(#|group|clk|apb_pclk|macros|CLOCK REPORT)" $(@:.txt=.log); exit $$status
