@@ -25,12 +25,12 @@ test or run that covers it. Run names are those of the top-level testbench
      - With row 0 clean and row 5 bad, releasing rows as the walk passes them lets row 5 leave before its correction comes from the row solver.
      - high
      - One verdict per row in row order after the row solver, and the gather releases row j only once row j's verdict is in.
-     - bench run ``test=directed`` (single bad row 5, six bad rows at 62 to 67), data and latency checked
+     - bench run ``test=latency`` (single bad row 5, six bad rows at 62 to 67), data and latency checked
    * - R3
      - A three-bit row error, or seven bad rows, is found only as the walk reaches the row, after earlier rows have left.
      - medium
      - The status beat is authoritative, and the rows of an uncorrectable frame are unspecified.
-     - bench run ``test=directed`` (seven bad rows, three-bit error, two-bit pattern outside the row)
+     - bench run ``test=latency`` (seven bad rows, three-bit error, two-bit pattern outside the row)
    * - R4
      - Eight lanes finishing together overwrite vectors that wait for the queue, and the 192-bit entry leaves no room for tags.
      - medium
@@ -65,7 +65,7 @@ test or run that covers it. Run names are those of the top-level testbench
      - A Horner fold in arrival order reverses the row index, so a bad row 0 is named as row 67.
      - low
      - Row j has position 67 - j, shared by the fold and the row walk.
-     - model self-test; bench run ``test=directed`` (single bad row 0 and single bad row 67)
+     - model self-test; bench run ``test=latency`` (single bad row 0 and single bad row 67)
    * - S1
      - The framing rule of the plan discards a good frame after a short frame and the first frame after every core reset, with no status beat to report it.
      - high
@@ -85,7 +85,7 @@ test or run that covers it. Run names are those of the top-level testbench
      - Twelve bad rows can give S1 = 1 and S2 to S12 = 0. The locator is then 1 with register length 1, the walk finds no root, and a test against the locator's degree reports a corrected frame with no rows.
      - high
      - The root count is compared with the register length L from the key equation's control counter, not with the locator's degree.
-     - model self-test; bench run ``test=directed`` (that syndrome vector)
+     - model self-test; bench run ``test=latency`` (that syndrome vector)
    * - S5
      - Sixteen scan chains balanced within 10% cannot keep to one clock domain each, because ``apb_pclk`` has about 100 flops against about 1,140 a chain.
      - low
