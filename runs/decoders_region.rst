@@ -61,18 +61,35 @@ Each was placed from the same netlist and read by the same check.
        cells (named by the unit count of the netlist), through the final stage
      - 59.2% (lane band 57.9%, west column 61.9%)
      - the placer raised its target to 0.62; setup at placement +7.9 ps
-       against +17.9 without padding; the mean clock arrival at the final
-       stage rose from 343.7 to 377.0 ps, which the bound on the core reset
+       against +17.9 without padding; the mean clock arrival that the input
+       delays count from rose from 343.7 to 377.0 ps at the final stage, which the bound on the core reset
        input counts, so that path ended at -8.9 ps (with the reset
        synchronizer moved next to its pin; -18.2 ps without) against +39.7,
        and the worst core path at +4.1 ps against +11.2
+   * - the same padding, the reset synchronizers' clear flops and the
+       buffers on each reset's port net moved next to the pin after placement,
+       and the net behind the port buffer held from repair
+     - 59.1% (lane band 57.9%, west column 61.8%, none of the APB unit's
+       1,531 registers in it)
+     - setup at the final stage +7.6 ps on the core clock and +5.2 ps on the
+       core reset input, against +11.2 and +39.7 without padding; hold +8.9
+       against +7.2; the mean clock arrival at all core registers 353.1 ps
+       against 334.1 (slow corner, ``make clock-report``), and the macros'
+       arrival spread 101.1 ps against 78.6; 16 gcell edges over capacity
+       against 6, no router violation
 
-The padding run (flow of commit eb43955, eight threads, its own build folder)
-was the only one to meet the rule, and it gave back 7 ps of the core's setup
-margin and the whole margin of the core reset input. We kept the floorplan
-without regions or padding. The density stays a listed miss in
-``signoff/pending`` with its figure; on the netlist of the ``make ci`` run from
-a clean build (103,504 cells, die 300.24 x 150.12 um) it reads 61.0%. A fence of the decoders alone would clear
+The padding runs (flow of commit eb43955, eight threads, their own build
+folders) were the only ones to meet the rule. They spread the decoders and
+lengthened the clock tree, and the bound on the core reset input counts the
+mean clock arrival, so that input went from +39.7 to +5.2 ps at best and the
+core's worst path from +11.2 to +7.6 ps. The design without padding routes
+with no router violation and passed every check of the second whole sign-off
+run but the record's pending row, so we kept the
+floorplan without regions or padding. The density stays a listed miss in
+``signoff/pending`` with its figure: 60.6% on the layout of the second whole
+sign-off run (103,800 cells, die 300.78 x 150.39 um), and 61.0% on the netlist
+of an earlier ``make ci`` run from a clean build (103,504 cells, die 300.24 x
+150.12 um). A fence of the decoders alone would clear
 the rule (their cells fill about 45% of the region) but would push the gathers
 and the queue into a lane band then over 75% full, which we judged worse for
 timing and routing than a region at 61%.

@@ -110,3 +110,30 @@ reached, with its share of the core.
      - 0
      - 30,328 (70%)
      - the same figures again in ``make ci`` from a clean build (28 min 55 s)
+   * - RTL of the freeze, flow of eb43955 (clean build, 4 min 22 s)
+     - final
+     - 11.2
+     - 0.0
+     - 7.2
+     - 6 on 6 edges
+     - 0
+     - 30,319 (70%)
+     - "Second whole sign-off run"
+   * - one site of padding on each decoder cell
+     - final
+     - -8.9
+     - -17.8
+     - 9.0
+     - 21 on 21 edges
+     - 0
+     - 30,473 (70%)
+     - "Decoders' region density"
+   * - padding, reset synchronizers and their port buffers at the pins
+     - final
+     - 5.2
+     - 0.0
+     - 8.9
+     - 16 on 16 edges
+     - 0
+     - 30,278 (70%)
+     - "Decoders' region density"
