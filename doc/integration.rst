@@ -35,9 +35,12 @@ Clocks and resets
 -----------------
 
 - ``clk`` (678 ps) enters on the west edge and feeds the block's own tree.
-  Its insertion delay at the registers is about 0.30 ns at the slow corner
-  (the first whole sign-off run, "First whole sign-off run" in runs/), and the
-  port budgets are counted from that mean arrival.
+  Its insertion delay at the port registers is about 0.30 ns at the slow
+  corner (mean 0.3043 ns in the third whole sign-off run, "Third whole
+  sign-off run: SIGNOFF PASS" in runs/), and the port budgets are counted
+  from that mean arrival. The project's clock report gives the arrivals at the
+  port registers and the macros by corner ("Clock insertion and skew at the
+  port registers and macros" in runs/).
 - ``apb_pclk`` (4 ns) is asynchronous to ``clk``. Every crossing is inside
   the block.
 - ``rst_n`` and ``apb_presetn`` may be asserted at any time and are released

@@ -855,7 +855,9 @@ Routing, grid and drop
   must stay within 2.4% at full load. The lane band carries about 1.7 W/mm2 of
   macro power at the macros' every-cycle figures. A single feed point per bump
   was estimated at 2.7% for such a density, and the pad footprint at about
-  1.3%. The first whole sign-off measured 0.70% on the worst rail.
+  1.3%. The first whole sign-off measured 0.70% on the worst rail at the mean
+  power of the whole workload run; the third, on the layout of the frozen RTL
+  and at the workload's full-load phase, 0.89%.
 
 Clocking
 ~~~~~~~~
