@@ -32,7 +32,9 @@ own pending row, which it made needless by writing `runs/signoff.csv`; the
 row was removed. The project's own scripts (`make signoff`'s second half)
 pass on the same layout: scan shift through all 16 chains, the four-state
 reset check, the three power figures, the IR map, utilization, Vt mix and
-clock gating, and the clock insertion and skew report.
+clock gating, and the clock insertion and skew report. `make ci` (through
+`.ci/run`, with an empty HOME) passed from a clean clone of commit 1dbf8ba in
+37 min 21 s, and its final DEF was byte for byte the one signed off.
 
 Open items:
 
