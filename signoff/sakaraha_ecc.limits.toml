@@ -65,3 +65,7 @@ max = 40
 [[goal]]
 figure = "bench_max_frame_interval_cycles"      # every frame in error; 8,704 bits / (8 x 20 bits a cycle)
 max = 54.4
+
+[[goal]]
+figure = "die_area_um2"                         # 2:1 outline at 62% starting utilization of the frozen RTL, 300.78 x 150.39 um
+max = 45240
