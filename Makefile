@@ -10,12 +10,19 @@ FLOW_COMMON = flow/common.tcl flow/$(DESIGN)/setup.tcl constraints/func.sdc $(wi
 PLATFORM = $(FLOW_HOME)/platforms/asap7
 SIGNOFF_JOBS = 4
 
-.PHONY: ci signoff synth counts floorplan pdn place cts route eco final gds views lef liberty netlist spef sdc \
+.PHONY: ci ci-function ci-layout signoff synth counts floorplan pdn place cts route eco final gds views lef liberty netlist spef sdc \
 	picture early check-floorplan check-flow equiv power-sources versions
 
 # CONTINUOUS INTEGRATION
+# The function checks and the layout share no files, so they run side by side:
+# four sign-off jobs beside the flow's eight threads.
 ci:
+	$(MAKE) -j 2 ci-function ci-layout
+
+ci-function:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci
+
+ci-layout:
 	$(MAKE) final
 	$(MAKE) check-flow
 	$(MAKE) early
