@@ -105,6 +105,7 @@ database of this layout, four threads, 1 min 56 s:
 
    SCAN SHIFT PASS
    window                    ns  cells mW   share  limit  macros mW  macros mW
+                                                          (Liberty) (activity)
    full_load         635-  1274    42.532  100.0%            67.521     13.720
    partial_load     1958-  2552     7.370   17.3%    35%     18.406      4.902
    idle             2625-  2896     1.193    2.8%    15%      2.449      1.900
@@ -125,6 +126,15 @@ database of this layout, four threads, 1 min 56 s:
    clk: macro clock pins               22 pins, mean 318.0 ps, spread 78.6 ps (slow)
    clk: all registers               17078 pins, mean 334.1 ps, spread 39.7 ps (slow)
    CLOCK REPORT DONE
+
+In the power table, the first macro column is the macros' power from their
+Liberty view, which charges every clock edge whatever the enable. The second
+is the specification's figure for each macro (2.5 mW for a 256x64 and 1.5 mW
+for a 64x64 when accessed every cycle, 0.1 mW when disabled), weighted by the
+share of the window's cycles in which its enable was high in the workload
+run. Both are estimates, since the macros have a typical view only. The
+script's two header lines were cut to one in this excerpt when it was first
+recorded. The script now prints one header line that names both columns.
 
 The floorplan and scan check (``make check-floorplan``) on this layout's
 placement passes every rule but the decoders' region, 60.6% against 60%,

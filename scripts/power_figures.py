@@ -178,8 +178,7 @@ def main():
     lines = []
     print(f"\nstandard-cell and macro power at the typical corner (TT, 0.7 V, 25 C), macro figures are estimates")
     print(f"{'window':14s} {'ns':>13s} {'cells mW':>9s} {'share':>7s} {'limit':>6s} "
-          f"{'macros mW':>10s} {'macros mW':>10s}")
-    print(f"{'':14s} {'':>13s} {'':>9s} {'':>7s} {'':>6s} {'(Liberty)':>10s} {'(activity)':>10s}")
+          f"{'macros, Liberty mW':>19s} {'macros, enables mW':>19s}")
     cells = {window: 1e3 * (power[(window, "total")][3] - power[(window, "macro")][3] - power[(window, "pad")][3])
              for window in WINDOWS}
     failed = []
@@ -195,7 +194,7 @@ def main():
         share = 100.0 * cells[window] / cells["full_load"] if cells["full_load"] > 0 else float("inf")
         limit = LIMITS.get(window)
         print(f"{window:14s} {start:6.0f}-{end:6.0f} {cells[window]:9.3f} {share:6.1f}% "
-              f"{(f'{limit:.0f}%' if limit else ''):>6s} {liberty:10.3f} {estimate:10.3f}")
+              f"{(f'{limit:.0f}%' if limit else ''):>6s} {liberty:19.3f} {estimate:19.3f}")
         lines.append(f"FIGURE {window}_cell_power_mw {cells[window]:.3f}")
         lines.append(f"FIGURE {window}_macro_power_mw {liberty:.3f}")
         lines.append(f"FIGURE {window}_macro_power_by_enables_mw {estimate:.3f}")
