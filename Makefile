@@ -156,13 +156,19 @@ $(BUILD)/picture/$(DESIGN)_place.png: $(FLOW)/place/$(DESIGN).odb flow/picture.t
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW)/place/$(DESIGN).def PICTURE_PNG=$@ \
 		openroad -exit flow/picture.tcl > $(@D)/picture.log 2>&1
 
-# The README's picture is this one, copied to runs/layout.png.
+# The README's picture, with the cells coloured by unit
 layout-picture: $(BUILD)/picture/$(DESIGN)_final.png
+	cp $< runs/layout.png
 
-$(BUILD)/picture/$(DESIGN)_final.png: $(FLOW)/final/$(DESIGN).odb flow/picture.tcl
+PICTURE_COMMIT = $(shell git log -1 --format=%h -- rtl)
+
+$(BUILD)/picture/$(DESIGN)_final.png: $(FLOW)/final/$(DESIGN).odb flow/picture.py
+	test -n "$(PICTURE_COMMIT)"
 	mkdir -p $(@D)
-	QT_QPA_PLATFORM=offscreen PICTURE_ROUTED=1 PICTURE_DEF=$(FLOW)/final/$(DESIGN).def PICTURE_PNG=$@ \
-		openroad -exit flow/picture.tcl > $(@D)/picture_final.log 2>&1
+	python3 flow/picture.py --def $(FLOW)/final/$(DESIGN).def $(addprefix --lef ,$(GDS_LEFS)) --out $@ \
+		--title "$(DESIGN) routed layout of the RTL of commit $(PICTURE_COMMIT), flow at final stage" \
+		> $(@D)/picture_final.log 2>&1 || (cat $(@D)/picture_final.log; exit 1)
+	cat $(@D)/picture_final.log
 
 versions:
 	$(TOOL_VERSIONS)

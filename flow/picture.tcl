@@ -6,18 +6,10 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 }
 read_def $::env(PICTURE_DEF)
 
-# A routed layout shows its wires without the grid; a placement shows cells
-# and macros with the M7 reservation over them.
-if {[info exists ::env(PICTURE_ROUTED)]} {
-    save_image -resolution 0.55 \
-        -display_option {Nets/Power false} \
-        -display_option {Nets/Ground false} \
-        $::env(PICTURE_PNG)
-} else {
-    save_image -resolution 0.15 \
-        -display_option {Layers/* false} \
-        -display_option {Layers/M7 true} \
-        -display_option {Nets/Power false} \
-        -display_option {Nets/Ground false} \
-        $::env(PICTURE_PNG)
-}
+# Cells and macros with the M7 reservation over them
+save_image -resolution 0.15 \
+    -display_option {Layers/* false} \
+    -display_option {Layers/M7 true} \
+    -display_option {Nets/Power false} \
+    -display_option {Nets/Ground false} \
+    $::env(PICTURE_PNG)
