@@ -827,11 +827,26 @@ an aspect of 2:1.
    * - macro orientation
      - even lanes mirrored (MY), odd lanes not, so every lane's pins (left edge, M4) face its strip; queue macros in a column in the middle gap
    * - north band
-     - the 62 um above the lane band: decoder 0 in the west half, decoder 1 in the east half, the output stages along the north edge
+     - the 62 um above the lane band, for the decoders, the APB unit in a 40 um column at the west end, and the logic that the placer adds (no unit is fenced)
    * - halos
      - 2 um around each macro, kept free of cells and rows, for pin access, taps and hold buffers
    * - pins
      - ``lane_*`` on the south edge under each lane's strip, ``out_*`` on the north edge (port 0 west, port 1 east), APB, test, clocks and resets on the west edge
+
+Macros, pins, halos, rows and the M7 reservation are placed by the floorplan
+script. Standard cells are placed by the placer without fences or regions, so
+the units sit where timing and wire length put them, not where the first plan
+drew them. In the routed layout (the README's picture, ``make
+layout-picture``) decoder 0 fills the north-east of the north band and
+decoder 1 lies below it, reaching down into the strip of lanes 6 and 7. The
+row solvers, port gather 0 and the APB unit are in the north-west. Port
+gather 1 sits mostly in the strip of lanes 2 and 3, and the two output stages
+in the strips of lanes 0 and 1 and of lanes 6 and 7, far below their pins on
+the north edge. Part of the queue's logic stands north-west of its macro
+column. Every path meets timing with these positions (worst setup +14.3 ps,
+output ports +48.3 ps at sign-off), so we keep them. An earlier attempt to
+hold the APB registers in a region broke global routing ("Decoders' region
+density" in runs/), and fences for the other units were not tried.
 
 After placement the lane band is 56.1% full and the 40 um column at the west
 end of the north band, where the APB registers sit, 61.3%. The decoders'
