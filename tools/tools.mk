@@ -12,6 +12,10 @@ SYNTH_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_2
 
 TOOL_VERSIONS = gatesyn --version; laypnr -version; poppy --version; eqcheck --version
 
+# The layout tool opens every file that it writes with a comment naming
+# itself. Released views drop that line.
+VIEW_HEADER_STRIP = sed -e '1{/generated-by: laypnr /d}'
+
 # PROJECT CHECKS
 # $(call SIMULATION,TOP,SOURCES) runs a testbench in four states and exits 0
 # only on a clean finish. tools/gate_sim.sh runs one on a netlist with the
