@@ -37,7 +37,7 @@ signoff:
 	$(MAKE) gds views
 	status=0; \
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$(DESIGN) || status=1; \
-	$(MAKE) -k scan-sim power-figures ir-map reset-xcheck own-figures clock-report || status=1; \
+	$(MAKE) -k scan-sim power-figures ir-map reset-xcheck own-figures clock-report check-model || status=1; \
 	exit $$status
 
 # SYNTHESIS
@@ -105,11 +105,11 @@ GDS_EMPTY = fake(ram|regfile)_.*
 VIEW_ENV = $(FLOW_ENV) $(LAYOUT) flow/$(DESIGN)/views.tcl
 
 gds: $(GDS)
-views: gds lef liberty netlist spef sdc
+views: gds lef liberty netlist spef sdc released-views
 lef: $(VIEWS)/$(DESIGN).lef
-liberty: $(VIEWS)/$(DESIGN)_slow.lib $(VIEWS)/$(DESIGN)_fast.lib
+liberty: $(VIEWS)/$(DESIGN)_slow.lib $(VIEWS)/$(DESIGN)_typ.lib $(VIEWS)/$(DESIGN)_fast.lib
 netlist: $(VIEWS)/$(DESIGN).v
-spef: $(VIEWS)/$(DESIGN)_slow.spef $(VIEWS)/$(DESIGN)_fast.spef
+spef: $(VIEWS)/$(DESIGN)_slow.spef $(VIEWS)/$(DESIGN)_typ.spef $(VIEWS)/$(DESIGN)_fast.spef
 sdc: $(VIEWS)/$(DESIGN).sdc
 
 $(GDS): $(FLOW)/final/$(DESIGN).odb flow/stream_gds.py
@@ -126,6 +126,57 @@ $(VIEWS)/$(DESIGN)_slow.lib $(VIEWS)/$(DESIGN)_slow.spef $(VIEWS)/$(DESIGN).lef 
 $(VIEWS)/$(DESIGN)_fast.lib $(VIEWS)/$(DESIGN)_fast.spef &: $(FLOW)/final/$(DESIGN).odb $(FLOW_COMMON) flow/$(DESIGN)/views.tcl
 	mkdir -p $(VIEWS)
 	VIEW_CORNER=fast $(VIEW_ENV) > $(VIEWS)/fast.log 2>&1 || (tail -20 $(VIEWS)/fast.log; exit 1)
+
+$(VIEWS)/$(DESIGN)_typ.lib $(VIEWS)/$(DESIGN)_typ.spef &: $(FLOW)/final/$(DESIGN).odb $(FLOW_COMMON) flow/$(DESIGN)/views.tcl
+	mkdir -p $(VIEWS)
+	VIEW_CORNER=typ $(VIEW_ENV) > $(VIEWS)/typ.log 2>&1 || (tail -20 $(VIEWS)/typ.log; exit 1)
+
+# RELEASED VIEWS
+# The abstract and the timing models as they are committed in views/. The
+# first line names the generator in place of the layout tool's own line.
+.PHONY: released-views update-views check-model
+RELEASED = $(VIEWS)/released
+RELEASED_VIEWS = $(DESIGN).lef $(DESIGN)_slow.lib $(DESIGN)_typ.lib $(DESIGN)_fast.lib
+GENERATED_BY = Generated file, written by make views (flow/$(DESIGN)/views.tcl) from the final database. Do not edit.
+
+released-views: $(addprefix $(RELEASED)/,$(RELEASED_VIEWS))
+
+$(RELEASED)/%.lib: $(VIEWS)/%.lib
+	mkdir -p $(@D)
+	(echo '/* $(GENERATED_BY) */'; $(VIEW_HEADER_STRIP) $<) > $@
+
+$(RELEASED)/%.lef: $(VIEWS)/%.lef
+	mkdir -p $(@D)
+	(echo '# $(GENERATED_BY)'; $(VIEW_HEADER_STRIP) $<) > $@
+
+update-views: released-views
+	mkdir -p views
+	cp $(addprefix $(RELEASED)/,$(RELEASED_VIEWS)) views/
+
+# TIMING MODEL CHECK
+# Each timing model in a parent of its own against the flat block on the same
+# parasitics, under the same port constraints, one session a corner and view.
+# MODEL_LIBS=DIR checks the models and abstract in DIR instead.
+MODEL_CHECK = $(BUILD)/model_check
+MODEL_LIBS ?= $(RELEASED)
+MODEL_CORNERS = slow typ fast
+MODEL_TOLERANCE = 5
+MODEL_ENV = MODEL_OUT=$(MODEL_CHECK) MODEL_LIBS=$(MODEL_LIBS) MODEL_CORNERS="$(MODEL_CORNERS)" MODEL_TOLERANCE=$(MODEL_TOLERANCE)
+
+check-model: THREADS = 4
+check-model: $(FLOW)/final/$(DESIGN).odb scripts/check_timing_model.tcl $(MODEL_LIBS)/$(DESIGN).lef \
+		$(foreach corner,$(MODEL_CORNERS),$(MODEL_LIBS)/$(DESIGN)_$(corner).lib $(VIEWS)/$(DESIGN)_$(corner).spef)
+	rm -rf $(MODEL_CHECK)
+	mkdir -p $(MODEL_CHECK)
+	for corner in $(MODEL_CORNERS); do \
+		for view in flat model; do \
+			MODEL_VIEW=$$view MODEL_CORNER=$$corner MODEL_SPEF=$(VIEWS)/$(DESIGN)_$$corner.spef $(MODEL_ENV) \
+				$(FLOW_ENV) $(LAYOUT) scripts/check_timing_model.tcl > $(MODEL_CHECK)/$${corner}_$$view.log 2>&1 \
+				|| (echo "$$corner $$view session failed:"; grep -hE "FAIL|Error" $(MODEL_CHECK)/$${corner}_$$view.log; true); \
+		done; \
+	done
+	MODEL_VIEW=compare $(MODEL_ENV) tclsh scripts/check_timing_model.tcl > $(MODEL_CHECK)/compare.txt; \
+		status=$$?; cat $(MODEL_CHECK)/compare.txt; exit $$status
 
 # CHECKS
 CHECK_DEF ?= $(FLOW)/place/$(DESIGN).def

@@ -21,6 +21,11 @@ dict set corner_libs fast [concat \
     [list $lib_dir/asap7sc7p5t_SEQ_RVT_FF_nldm_220123.lib] \
     [glob $lib_dir/asap7sc7p5t_{INVBUF,SIMPLE,AO,OA}_{RVT,SLVT}_FF_nldm_{211120,220122}.lib.gz] \
     $macro_libs]
+# The typical corner serves the hand-off views only.
+dict set corner_libs typ [concat \
+    [list $lib_dir/asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib] \
+    [glob $lib_dir/asap7sc7p5t_{INVBUF,SIMPLE,AO,OA}_{RVT,SLVT}_TT_nldm_{211120,220122}.lib.gz] \
+    $macro_libs]
 
 # Scan twins of the flops that synthesis uses. Latches, Q-output flops and the
 # larger clock gates stay out of every repair as they did in synthesis.
