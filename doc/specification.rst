@@ -673,6 +673,12 @@ Clocks, resets and modes
   the reset are therefore synchronous to the domain, so that a handshake output
   never changes at an arbitrary time and a closed clock gate never passes a
   short pulse. In test mode the output is held inactive.
+- Counted in rising edges of the domain's clock (``clk`` for ``rst_n``,
+  ``apb_pclk`` for ``apb_presetn``), the synchronized reset rises on the
+  second edge after the reset pin falls and falls on the fourth edge after the
+  pin rises. A pulse on the pin shorter than a cycle therefore gives a reset
+  from the second to the fourth edge after it. A pin that changes within a
+  flop's setup or hold window of an edge may move either count by one.
 - ``lane_tready`` and ``out_tvalid`` are gated by the synchronized core reset,
   and ``apb_pready`` by the synchronized APB reset, so no handshake completes
   while its domain is in reset.
@@ -722,6 +728,17 @@ Power
   finds the gate closed.
 - Every one-cycle pulse into ``u_apb`` is cleared on the edge after it is set,
   and the unit's wake terms keep that edge enabled.
+- The wake flop of ``u_apb`` takes the core reset, a counter pulse at the
+  event inputs or in their register, the reset report, the BIST start pulse,
+  and each handshake whose request and acknowledge differ. Its root gate
+  passes a ``clk`` edge only when one of these terms was high in the cycle
+  before.
+- The block is quiet when ``scan_en`` is low, ``rst_n`` and ``apb_presetn``
+  are high, ``STATUS`` bits 0 to 2 are clear, no APB transfer is in progress,
+  every ``lane_tvalid`` and ``out_tvalid`` is low, and every frame taken has
+  left with its status beat. From the 16th ``clk`` cycle after the block
+  becomes quiet, and for as long as it stays quiet, every root gate is shut and
+  passes no ``clk`` edge.
 - The root gates of the lanes and the queue open one cycle after the BIST's
   ``bist_sel`` rises, because their wake flops take ``bist_active``. The BIST
   therefore holds its clear through its first operation, and that operation
