@@ -117,6 +117,10 @@ module sakaraha_ecc_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("error_limit=%d", error_limit));
+`ifdef BENCH_PROBES
+    bench_probe_pkg::run_name = test_name;
+    bench_probe_pkg::error_limit = error_limit;
+`endif
     forever #(clk_period_ns / 2.0) clk = ~clk;
   end
 
@@ -140,10 +144,14 @@ module sakaraha_ecc_tb;
   endfunction
 
   task automatic finish_run();
-    if (error_count == 0) begin
+    int total = error_count;
+`ifdef BENCH_PROBES
+    total += bench_probe_pkg::errors;
+`endif
+    if (total == 0) begin
       $display("BENCH PASS");
     end else begin
-      $display("BENCH FAIL: %0d errors", error_count);
+      $display("BENCH FAIL: %0d errors", total);
     end
     $finish;
   endtask
@@ -921,6 +929,49 @@ module sakaraha_ecc_tb;
     wait_cycles(8);
   endtask
 
+  // ROOT GATE WINDOWS
+  // The probe build, with BENCH_PROBES, checks that every root gate passes no
+  // clk edge over a quiet window. The other builds only keep its timing.
+  localparam int GATE_SETTLE = 16;   // clk cycles from quiet to shut gates
+
+  function automatic void gate_window_open();
+`ifdef BENCH_PROBES
+    bench_probe_pkg::window_open();
+`endif
+  endfunction
+
+  function automatic void gate_window_close(string where, int cycles);
+`ifdef BENCH_PROBES
+    bench_probe_pkg::window_close(where, cycles);
+`endif
+  endfunction
+
+  task automatic wait_gates_shut(int cycles, string where);
+    wait_cycles(GATE_SETTLE);
+    gate_window_open();
+    wait_cycles(cycles - GATE_SETTLE);
+    gate_window_close(where, cycles - GATE_SETTLE);
+  endtask
+
+  // Ends a run with a quiet window once STATUS shows no reset, no pending
+  // configuration and no BIST.
+  task automatic last_gate_window();
+    logic [31:0] value;
+    int reads = 0;
+    wait_quiet(3000, "before the last root gate window");
+    apb_read(ADDR_STATUS, value);
+    while (value[2:0] != 0 && reads < 20) begin
+      wait_apb_cycles(10);
+      apb_read(ADDR_STATUS, value);
+      reads++;
+    end
+    if (value[2:0] != 0) fail($sformatf("STATUS 0x%08h before the last root gate window, expected bits 2:0 clear", value));
+    wait_gates_shut(GATE_SETTLE + 200, "end of run");
+`ifdef BENCH_PROBES
+    bench_probe_pkg::summary();
+`endif
+  endtask
+
   task automatic pulse_core_reset(int low_cycles);
     @(posedge clk);
     #(clk_period_ns * 0.37);
@@ -1065,7 +1116,8 @@ module sakaraha_ecc_tb;
       quiet_valid_cycle = -1;
       quiet_taken_cycle = -1;
       quiet_lane = n;
-      wait_cycles(idle_cycles[i]);
+      if (idle_cycles[i] > GATE_SETTLE) wait_gates_shut(idle_cycles[i], "before a quiet lane");
+      else wait_cycles(idle_cycles[i]);
       job = random_error_job("offered to a quiet lane", 1 + i, 0);
       send(n, job);
       wait_cycles(20);
@@ -1189,11 +1241,13 @@ module sakaraha_ecc_tb;
     // of a lane with nothing offered and nothing held stays shut.
     wait_cycles(20);
     start_ns = longint'($realtime);
+    gate_window_open();
     repeat (400) begin
       @(posedge clk);
       idle_ready |= lane_tready;
     end
     end_ns = longint'($realtime);
+    gate_window_close("idle phase", 400);
     if (idle_ready != 0) fail($sformatf("lane_tready %b high on idle lanes", idle_ready));
     $display("FIGURE idle_start_ns %0d", start_ns);
     $display("FIGURE idle_end_ns %0d", end_ns);
@@ -1345,7 +1399,7 @@ module sakaraha_ecc_tb;
     // fine steps over the window where the outcome turns
     for (int step = 0; step < 28; step++) begin
       offset_ns = step < 24 ? 0.9 * step : 2.7 * (step - 16);
-      wait_cycles(100);
+      wait_gates_shut(100, "after a core reset");
       apb_write(ADDR_SNAPSHOT, 0);
       save_counters(earlier);
       for (int n = 0; n < lane_total; n++)
@@ -1981,6 +2035,7 @@ module sakaraha_ecc_tb;
       "framing": test_framing();
       default: ;
     endcase
+    last_gate_window();
     finish_run();
   end
 
