@@ -232,3 +232,27 @@ Views rebuilt
      FAIL  rebuilt      2 of 4 items passed, 2 s
              fail views/sakaraha_ecc.lef: differs from build/flow/views/released/sakaraha_ecc.lef
              fail views/sakaraha_ecc_fast.lib: 1 entries differ from build/flow/views/released/sakaraha_ecc_fast.lib: sakaraha_ecc/apb_pclk/timing/rise_constraint/values (483.25143 against 473.25143)
+
+The abstract's M7 stripes
+-------------------------
+
+The abstract was first written with every occupied layer covered whole, M7
+included, so a parent's router would have kept the host-data bus out of the
+stripes reserved for it. The views script now cuts the M7 obstruction into
+the 25 spans between the block's 24 M7 blockages, which the floorplan check
+shows to hold no wire, power shape or via of the block:
+
+.. code-block:: text
+
+   views: M7 obstruction cut around 24 reserved stripes into 25 spans
+       LAYER M7 ;
+        RECT  0.0000 0.0000 8.2400 150.3900 ;
+        RECT  12.4640 0.0000 20.7200 150.3900 ;
+        ...
+        RECT  299.5040 0.0000 300.7800 150.3900 ;
+
+The slow model written in the same session stayed byte for byte the same,
+``make check-model`` passed again with the new abstract, and ``signoff run
+--only rebuilt`` passed 4 of 4 with the new ``views/sakaraha_ecc.lef``. The
+script stops with an error when the block has no M7 blockage or the abstract
+has no single whole-die M7 obstruction to cut.
