@@ -266,8 +266,8 @@ were then run on it.
      - ``BIST_RESULT`` reads 0x5ABAA, expected 0x5AAAA (bit 8, lane 4 ``u_buf_lo``, reads passed); the other ten runs pass
    * - 14 (all modules)
      - ``reset_sync``: ``u_core_reset.release_stage[0]`` stuck at 1, so the core reset ends one ``clk`` cycle early
-     - survives; no port shows it
-     - all eleven runs pass (see below)
+     - survived this draw; caught since by ``+test=core_reset`` and by the probe build
+     - at this draw all eleven runs passed; now "after runt reset: FRAMES_IN[0] reads 0x00000003, expected 0x00000002" in ``+test=core_reset`` (see below)
    * - 90 (control)
      - ``ecc_lane``: ``!frame_drop`` stuck at 1 in ``slot_busy_next`` of ``g_lane[4]``, so a one-beat frame keeps the slot it took
      - caught by ``+test=framing``
@@ -288,15 +288,16 @@ raises ``lane_tready`` only from a register that shows its root gate open, and
 the gate opens only on ``lane_tvalid``, a frame in the buffer, a waiting vector
 or reset. "Sakaraha-ECC interface" does not state this.
 
-Mutant 14 moves the end of the core reset one ``clk`` cycle earlier, but no
-port effect follows the end of a core reset directly. The core raises
-``lane_tready`` only after it has fetched the configuration, and that fetch
-starts once the APB side has seen the reset end, through a synchronizer. An
-``out_tvalid`` needs a frame taken first, and ``STATUS`` bit 0 crosses to APB
-too. The interface bounds these crossings from above only, and a
-synchronizer's latency can differ by a cycle between chips. A check of their
-exact timing would test the synchronizer and not the specification, so none
-was written, and the mutant is listed under Not checked.
+Mutant 14 moves the end of the core reset one ``clk`` cycle earlier. At this
+draw no port showed it, because every port effect after a core reset waits for
+the configuration fetch across the APB handshake, which the interface bounds
+from above only. The runt reset case, added later to ``+test=core_reset``,
+catches it. With the first stage stuck, an ``rst_n`` pulse shorter than a
+cycle gives a core reset of one cycle, and a root gate opens only from the
+second cycle of a reset, so the registers behind the gates never see it and
+the counters are not cleared. The second and third whole sign-off runs drew
+it again and caught it there. The release count is now in the specification
+and the probe build checks it directly (below).
 
 Second draw
 ~~~~~~~~~~~
@@ -316,8 +317,8 @@ A later run of the sign-off mutant check left two survivors.
      - "read of SNAPSHOT: pslverr 0 data 0x00000200" and the same for ``BIST_CTRL``, before and after a snapshot (four errors); the other eleven runs pass
    * - 109 (control)
      - ``ecc_apb``: ``u_apb.gate_open`` stuck at 1, so the root gate of the APB unit's core side never closes
-     - survives; no port shows it
-     - all twelve runs pass (see below)
+     - survives the main bench, which sees the ports only; caught by the probe build
+     - all twelve runs of the main bench pass; the probe build fails in every run (see below)
 
 Mutant 8 survived because no run read ``SNAPSHOT`` or ``BIST_CTRL``. Unmapped
 addresses take the same branch but their read data is forced to 0 by the
@@ -336,11 +337,74 @@ snapshot adds a pending carry as it copies. From a reading of the RTL, the
 one change that reaches the handshakes is that a request from the APB side is served one ``clk`` cycle earlier, because the
 enable flop no longer adds its cycle. That answer crosses back to ``apb_pclk``
 through a synchronizer, and the interface bounds the crossing from above only,
-as for mutant 14. The gate itself drives no port. A check on
-``u_apb.gate_open`` would need a probe of an internal net, which the netlist
-runs do not keep under that name, so none was written and the mutant is listed under
-Not checked. The mutation (``gate_open`` tied to 1) was made by hand in a
-scratch copy, and all twelve runs pass on it.
+as for mutant 14. The gate itself drives no port, so the main bench cannot
+see the mutant. The specification now says when the root gates are shut, and
+the probe build checks it.
+
+Probe build
+~~~~~~~~~~~
+
+The sign-off command requires the main bench to stay at the ports, and fails
+its design check on a ``bind`` into the design. The two checks below are
+therefore in a second build of the same bench, with ``BENCH_PROBES`` defined
+and ``tb/bench_probes.sv`` added. The sign-off configuration runs it as an
+extra bench with ``+test=workload``, ``+test=latency``, ``+test=core_reset``
+and ``+test=apb_reset``. The sign-off command counts an extra bench for
+coverage and mutants but not at a release.
+
+- A checker bound to ``reset_sync`` counts rising edges of the domain's clock
+  from each edge of the reset pin. The synchronized reset must rise on the
+  second edge after the pin falls and fall on the fourth after it rises, as
+  "Sakaraha-ECC specification", section Clocks, resets and modes, states. It
+  checks every reset of both domains, the runt pulses included.
+- A monitor bound to the clock gate cell counts the edges that each cell
+  passes. In a quiet window every root gate (instance path with
+  ``u_root_gate``) must pass no edge, as section Power states. The windows
+  start at least 16 ``clk`` cycles after the block is quiet: the workload's
+  idle phase, the waits of 40 and 300 cycles before a quiet lane, the
+  100-cycle wait after each of the 28 core resets of the ``SNAPSHOT`` sweep,
+  and 200 cycles at the end of every run, once ``STATUS`` bits 0 to 2 read 0.
+  The build must find all 15 root gates, or it fails.
+
+Every window but the last lies inside a wait that the bench already had, so
+the main bench keeps its timing up to its last check. It only adds the
+``STATUS`` read and 216 cycles at the end of each run.
+
+The checkers reach the RTL. In the mutant check's netlists the hierarchy is
+flattened but the clock gate cells stay instances with their hierarchical
+names, so the root gate check applies there and the reset synchronizer check
+is inert. The probe build does not run at gate level. The final netlist, as
+the sign-off command flattens it for gate-level runs, keeps no clock gate cell
+instance, and a probe run on such a netlist prints that the root gate check
+does not apply. That branch has not been run.
+
+To see both checks fail, each mutation was made by hand in a scratch copy of
+the RTL, and both builds ran all twelve runs on it. Both patches are listed as
+faults (``tests/faults``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutation
+     - main bench
+     - probe build
+   * - mutant 14, ``u_core_reset`` only: first stage of ``reset_sync`` reads 1
+     - ``+test=core_reset`` fails at the runt reset ("after runt reset: FRAMES_IN[0] reads 0x00000003, expected 0x00000002"); the other eleven runs pass
+     - every run fails: "reset synchronizer sakaraha_ecc_tb.dut.u_core_reset.u_reset_check: rst fell 3 edges after rst_n_async rose, expected 4", at 43.053 ns and at each later core reset
+   * - mutant 109: ``gate_open`` tied to 1
+     - all twelve runs pass
+     - every run fails: "root gate shut (idle phase): sakaraha_ecc_tb.dut.u_apb.u_root_gate.u_icg.u_gate_monitor passed 400 clk edges in 400 quiet cycles, expected 0", and the same in every other window
+   * - none
+     - all twelve runs pass
+     - all twelve runs pass; 15 root gates found, 2 to 34 releases checked a run, 1 to 29 windows a run
+
+The mutant check on this bench and its probe build (``signoff run ... --only
+lock,design,bench,gatesim,mutants,coverage`` on commit 97f54fb, run record
+"Mutants 14 and 109: probe build of the bench") drew the same mutants as the
+second and third whole runs. It caught 30 of 30 over all modules and 20 of 20
+in control logic, with mutant 109 caught by the probe build's
+``+test=apb_reset``. The main bench alone, which is what counts at a release,
+caught 30 of 30 and 19 of 20.
 
 Not checked
 -----------
@@ -360,14 +424,15 @@ Not checked
 - The BIST is run against one fault (a stuck read bit), with the same faulty
   wrappers in every lane. Faults that March C- finds only in some lanes, or
   address and coupling faults, are not modelled.
-- The release of the core reset synchronizer is not timed at the ports. Every
-  port effect after a core reset waits for the configuration fetch across the
-  APB handshake ("Sakaraha-ECC specification", section Clocks, resets and
-  modes), and the interface bounds that crossing only from above, so a release
-  one ``clk`` cycle early changes no check. See Mutants.
-- The closing of the APB unit's core-side root gate (mutant 109 of the second
-  draw). It changes no port beyond a crossing that the interface bounds from
-  above only. See Mutants.
+- The edge counts of the reset synchronizers are checked only by the probe
+  build, on the RTL. At the ports a release one ``clk`` edge early shows only
+  through a reset pulse shorter than a cycle. See Mutants.
+- The root gates are checked only by the probe build, in quiet windows, and
+  only where the clock gate cells stay instances (the RTL and the mutant
+  netlists, not the final netlist). At a release the sign-off command does not
+  count the probe build, so mutant 109 counts as a survivor there. Whether a
+  gate closes as early as it could while traffic runs is not checked. See
+  Mutants.
 - No APB access is started while the APB domain itself is in reset, because a
   master on the same reset would be held too.
 - The new checks of the quiet lane, the held status beat, the long decoder
