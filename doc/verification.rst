@@ -379,8 +379,11 @@ instance, and a probe run on such a netlist prints that the root gate check
 does not apply. That branch has not been run.
 
 To see both checks fail, each mutation was made by hand in a scratch copy of
-the RTL, and both builds ran all twelve runs on it. Both patches are listed as
-faults (``tests/faults``).
+the RTL, and both builds ran all twelve runs on it. Both patches are kept in
+``tests/faults``. Mutant 14's is a fault of the sign-off configuration, caught
+by the main bench. Mutant 109's is not, because only the probe build catches
+it, which does not count at a release ("Mutants 14 and 109: probe build of
+the bench" in runs/).
 
 .. list-table::
    :header-rows: 1

@@ -45,7 +45,8 @@ Fix
   ``STATUS`` read and 216 cycles at the end of each run.
 - Both mutations, made by hand in scratch copies of the RTL, fail every run of
   the probe build. The main bench fails mutant 14 at the runt reset and passes
-  mutant 109. Both are listed as faults.
+  mutant 109. Mutant 14's patch is listed as a fault of the sign-off
+  configuration; mutant 109's is not (see Faults).
 
 Run
 ---
@@ -119,6 +120,14 @@ stopped the mutant check before its draw, because the probe build's
 
    ERROR mutants      0 of 1 items passed, 1153 s
            error run: with no mutant on, run test=workload of sakaraha_ecc_tb does not pass on the RTL as Yosys reads it: BENCH FAIL: 2 errors
+
+The faults check then had to run a clean mutant check as well, at one job,
+for comparison. It had not ended after 34 minutes and was stopped. Mutant
+109's patch was taken out of the sign-off faults: it fails only the probe
+build, which runs inside the mutant and coverage checks alone, so as a fault
+it adds two whole mutant checks to every whole run, and at a release, where
+the probe build does not count, it would not be caught. The patch stays in
+``tests/faults`` with the failing lines above as its record.
 
 Open
 ----
