@@ -4,7 +4,9 @@ Sakaraha-ECC verification
 The top-level testbench drives ``sakaraha_ecc`` only at its ports and checks
 everything it sees there against the specification and "Sakaraha-ECC
 interface". It was written from those documents and the code chapter, not from
-the RTL, and it never reaches inside the design.
+the RTL, and it never reaches inside the design. Its probe build (see
+Mutants) adds checkers bound to the reset synchronizers and the clock gate
+cells, and runs only in the mutant and coverage checks.
 
 Structure
 ---------
