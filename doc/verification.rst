@@ -219,6 +219,83 @@ unknown, nor ``out_tlast``, ``out_tuser`` and ``out_tid`` while their
 ``STATUS`` (known). With ``+skip_core_reset`` the core reset is never applied,
 and the check fails, as it must.
 
+Planted faults
+--------------
+
+Six checks of the runs above, and the project's own scan shift and four-state
+reset simulations, each have a deliberate test bug that they must catch. The
+bench faults are patches of the RTL in ``tests/faults``. The scan faults are
+made by ``tests/faults/break_scan_chain.py`` in a copy of the netlist written
+from the final database. The sign-off configuration lists each one as a
+fault, so that every sign-off run plants it in a copy of the project and
+fails unless the named run or script fails.
+
+The sign-off faults check (``signoff run signoff/sakaraha_ecc.toml --only
+faults -j 2``) on commit 9f9702d caught every fault of the configuration,
+these nine and the patch of mutant 14 (see Mutants). The copies without a
+fault passed the bench and both scripts. Each bench fault failed only the run
+named, except the one of the held status beat, and the messages below are
+from that run's logs.
+
+.. code-block:: text
+
+   PASS  faults       10 of 10 items passed, 3614 s
+   SIGNOFF PARTIAL sakaraha_ecc (not signed off): 1 passed; not run: ...
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - change
+     - check that must catch it
+     - what the run showed
+   * - ``quiet_lane_early_ready.patch``
+     - the lane raises ``lane_tready`` from ``lane_tvalid`` at the pins, so a quiet lane takes its first beat one edge early
+     - quiet lane, ``+test=latency``
+     - "quiet lane 3: lane_tready high at cycle 15188, valid first seen at 15187" and "first beat taken 1 edges after lane_tvalid was first seen, not 2", and the same on lanes 6 and 0
+   * - ``status_hold_gate_shut.patch``
+     - the port's root gate no longer wakes on a busy output stage
+     - held status beat, ``+test=latency``
+     - the status beat held on lane 2 is sent again after its handshake ("port 0 lane 2: first beat of a frame has out_tuser 10, not row 0"); both random runs and ``+test=core_reset`` fail on the same repeat under output back pressure
+   * - ``decoder_disable_even_lanes.patch``
+     - a decoder's enable is ignored for frames of the even-numbered lanes
+     - long decoder disable, ``+test=registers``
+     - "out_tvalid 01 with both decoders disabled, 29 cycles after the frames were taken" and "errored frame left while both decoders were disabled"; the shorter case before it, whose errored frame is on lane 1, passes
+   * - ``snapshot_ack_reset.patch``
+     - a core reset clears the snapshot acknowledge
+     - ``SNAPSHOT`` write against a core reset, ``+test=core_reset``
+     - "core reset 9.0 ns into a SNAPSHOT write (pslverr 1): counter 0x100 reads 1, count before the reset 1, earlier snapshot 0"
+   * - ``runt_reset_gate_late.patch``
+     - the APB unit's core side opens its root gate on a copy of the reset delayed by one cycle, so a reset of two cycles ends before its registers see it
+     - runt reset, ``+test=core_reset``
+     - "after runt reset: FRAMES_IN[0] reads 0x00000003, expected 0x00000002"
+   * - ``bist_clear_one_cycle.patch``
+     - the BIST clears the fail flags for one cycle only, which the root gates of idle lanes and of the queue miss
+     - BIST clear, ``+test=bist_fault`` with ``+macro_fault_runs=1``
+     - the second BIST, with the fault gone, gives "STATUS 0x00000008 after BIST: expected done, passed 1" and "BIST_RESULT reads 0x00025555, expected 0x0007ffff"
+   * - ``scan_chain_broken_link``
+     - ``SI`` of ``g_lane[7].u_lane.row_low[46]`` moved to a tie-low output
+     - scan shift simulation, chain trace
+     - "SCAN SHIFT FAIL: chain 3 after 552 flops (net _007924_) reaches nothing"
+   * - ``scan_shift_off``
+     - ``SE`` of the same flop moved to a tie-low output, with the chain intact
+     - scan shift simulation, shift
+     - "chain 3 length 1138 inverted 0: 51 of 68 bits wrong, first at shift 1138 (read x)"
+   * - ``reset_xcheck_held_count.patch``
+     - the output stage's count of held beats has no reset
+     - four-state reset check
+     - "ERROR core at 107.124 ns: lane_tready 00000000 out_tvalid xx out_tlast xx out_tuser xxxx out_tid xxxxxx", then "RESET XCHECK FAIL: 626 errors"
+
+Each bench fault, and the clean copy, is a bench build of its own. In that
+run each took 11 to 13 minutes, with one job for each fault while a whole
+sign-off run shared the machine, so the check took an hour with two jobs.
+
+A first form of the decoder fault ignored the enable for lanes 4 to 7 only.
+All twelve runs passed on it, built by hand on the RTL of commit c5a05f5.
+From a reading of the RTL, the frame at the head of the queue came from lane 0
+or 2. The queue is in order, so the frames of lanes 4 and 6 never reached a
+decoder while both were disabled. The gap is listed under Not checked.
+
 Review findings
 ---------------
 
@@ -425,7 +502,13 @@ Not checked
   ``CTRL`` write closely.
   Whether the core takes the default configuration after an APB reset alone is
   not specified, so the runs write ``CTRL`` again after one.
-- Scan shift.
+- Scan shift, in the testbench. It holds ``scan_en`` and ``test_mode`` low,
+  and the RTL ties ``scan_out`` low because the chains are stitched in the
+  layout. The project's own scan shift simulation (``make scan-sim``) traces
+  and shifts all 16 chains of the scan-inserted routed netlist that is written
+  from the final database. It passed on the layout of the frozen RTL ("Second
+  whole sign-off run", section "The project's own scripts on the same
+  layout"). It does not simulate capture.
 - The BIST is run against one fault (a stuck read bit), with the same faulty
   wrappers in every lane. Faults that March C- finds only in some lanes, or
   address and coupling faults, are not modelled.
@@ -440,10 +523,12 @@ Not checked
   Mutants.
 - No APB access is started while the APB domain itself is in reset, because a
   master on the same reset would be held too.
-- The new checks of the quiet lane, the held status beat, the long decoder
-  disable, the SNAPSHOT write against a core reset, the runt reset and the
-  BIST clear have not yet been seen to fail on a bad input. No mutant of the
-  RTL or of the macro models was run against them.
+- The long decoder disable case shows a disable that fails for some lanes
+  only if one of those lanes has the frame at the head of the queue while
+  both decoders are disabled (see Planted faults).
+- The held status beat case is not the only check of the port's root gate.
+  Its planted fault fails the random runs and ``+test=core_reset`` as well,
+  so that fault does not show that the case is needed.
 - The SNAPSHOT write against a core reset is swept in steps of 0.9 ns (about
   1.3 ``clk`` cycles) over the turn between the two outcomes. Whether the reset
   lands in the very cycle of the counter copy depends on
