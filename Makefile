@@ -15,12 +15,15 @@ SIGNOFF_JOBS = 4
 
 # CONTINUOUS INTEGRATION
 # The function checks and the layout share no files, so they run side by side:
-# four sign-off jobs beside the flow's eight threads.
+# seven sign-off jobs beside the flow's eight threads fill the machine's 15
+# cores while the flow runs, and the mutant check, the longest, keeps them after.
+CI_SIGNOFF_JOBS = 7
+
 ci:
 	$(MAKE) -j 2 ci-function ci-layout
 
 ci-function:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage -j $(CI_SIGNOFF_JOBS) --out $(BUILD)/signoff/ci
 
 ci-layout:
 	$(MAKE) final
