@@ -137,3 +137,12 @@ reached, with its share of the core.
      - 0
      - 30,278 (70%)
      - "Decoders' region density"
+   * - release 1.0, commit 9f9702d, clean clone (``make signoff``, 4 min 37 s to the views)
+     - final
+     - 11.2
+     - 0.0
+     - 7.2
+     - 6 on 6 edges
+     - 0
+     - 30,319 (70%)
+     - "Release 1.0" (DEF byte for byte that of the freeze's runs)
