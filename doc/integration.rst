@@ -6,8 +6,8 @@ two copies, each serving eight flash channels. Ports, registers and their
 behaviour are in "Sakaraha-ECC interface", resets and clocking in
 "Sakaraha-ECC specification", section Clocks, resets and modes.
 
-Release 1.0 is the layout of the frozen RTL (commit cdbafa7), signed off by
-the release runs ("Release 1.0" in runs/). Every view below is rebuilt by
+Release 1.0 is commit 9f9702d, the layout of the frozen RTL (commit
+cdbafa7), signed off by the release runs ("Release 1.0" in runs/). Every view below is rebuilt by
 make from a clean checkout. The final DEF and the views committed in
 ``views/`` were seen to rebuild byte for byte the same.
 
