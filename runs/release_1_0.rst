@@ -140,3 +140,39 @@ The whole run took 121 minutes (18:02:54 to 20:04:06) against the third's
 faults run of our own (two jobs, low priority) shared the machine for the
 whole run's first 46 minutes, and a CI run from a clean clone for 39
 minutes of its second hour. The own scripts took 2 min 26 s after it.
+
+Release run
+-----------
+
+``signoff run signoff/sakaraha_ecc.toml --release -j 4 --out
+build/signoff/release`` ran next on the same build, with nothing else on the
+machine. It took 5,060 s (84 minutes) and its report holds ``"release":
+true``.
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  rebuilt      4 of 4 items passed, 3 s
+   PASS  design       14 of 14 items passed, 82 s
+   PASS  equiv        6 of 6 items passed, 473 s
+   PASS  lvs          7 of 7 items passed, 492 s
+   PASS  slack        42 of 42 items passed, 1901 s
+   PASS  bench        16 of 16 items passed, 2272 s
+   PASS  coverage     3 of 3 items passed, 2752 s
+   PASS  power        4 of 4 items passed, 2999 s
+   PASS  routing      6 of 6 items passed, 3041 s
+   PASS  ir           2 of 2 items passed, 3227 s
+   PASS  gatesim      24 of 24 items passed, 3448 s
+   PASS  drc          3 of 3 items passed, 3831 s
+   PASS  mutants      2 of 2 items passed, 4043 s
+           note: survivor 109 (control): rtl/ecc_apb.sv:167: u_apb.gate_open stuck at 1
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  faults       10 of 10 items passed, 997 s
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS sakaraha_ecc: 31 passed; not applicable: frozen, antenna, levels
+
+(The other checks passed as in ``make signoff``; only some lines are shown.)
+Every figure equals that of ``make signoff`` but the control mutants: at a
+release the sign-off command counts the main bench alone, so mutant 109
+survives and the control figure is 95% (19 of 20), as in the third whole
+run. Nothing is open: there is no ``signoff/pending``.
