@@ -5,8 +5,16 @@ BUILD = build
 RTL_FILES ?= $(shell cat rtl/files.f)
 NETLIST ?= $(BUILD)/synth/$(DESIGN).v
 FLOW = $(BUILD)/flow
-FLOW_ENV = FLOW_BUILD=$(FLOW) FLOW_NETLIST=$(NETLIST)
-FLOW_COMMON = flow/common.tcl flow/$(DESIGN)/setup.tcl constraints/func.sdc $(wildcard tools/hooks/*.tcl)
+
+# PLACEMENT
+# free places the cells as the placer likes (release 1.0); regions holds each
+# unit to its region. The stamp rebuilds the layout when the choice changes.
+PLACEMENT = free
+PLACEMENT_STAMP = $(FLOW)/placement.txt
+$(shell mkdir -p $(FLOW); test "`cat $(PLACEMENT_STAMP) 2>/dev/null`" = "$(PLACEMENT)" || echo $(PLACEMENT) > $(PLACEMENT_STAMP))
+
+FLOW_ENV = FLOW_BUILD=$(FLOW) FLOW_NETLIST=$(NETLIST) FLOW_PLACEMENT=$(PLACEMENT)
+FLOW_COMMON = flow/common.tcl flow/$(DESIGN)/setup.tcl constraints/func.sdc $(wildcard tools/hooks/*.tcl) $(PLACEMENT_STAMP)
 PLATFORM = $(FLOW_HOME)/platforms/asap7
 SIGNOFF_JOBS = 4
 
@@ -71,7 +79,8 @@ $(FLOW)/pdn/$(DESIGN).odb: $(FLOW)/floorplan/$(DESIGN).odb flow/$(DESIGN)/setup.
 	mkdir -p $(@D)
 	$(FLOW_ENV) $(LAYOUT) flow/$(DESIGN)/pdn.tcl > $(@D)/pdn.log 2>&1 || (tail -20 $(@D)/pdn.log; exit 1)
 
-$(FLOW)/place/$(DESIGN).odb: $(FLOW)/pdn/$(DESIGN).odb $(FLOW_COMMON) flow/$(DESIGN)/place.tcl flow/$(DESIGN)/pins.tcl
+$(FLOW)/place/$(DESIGN).odb: $(FLOW)/pdn/$(DESIGN).odb $(FLOW_COMMON) flow/$(DESIGN)/place.tcl flow/$(DESIGN)/pins.tcl \
+		flow/$(DESIGN)/regions.tcl
 	mkdir -p $(@D)
 	$(FLOW_ENV) $(LAYOUT) flow/$(DESIGN)/place.tcl > $(@D)/place.log 2>&1 || (tail -20 $(@D)/place.log; exit 1)
 	head -3 $(@D)/timing.rpt
@@ -164,7 +173,10 @@ MODEL_CHECK = $(BUILD)/model_check
 MODEL_LIBS ?= $(RELEASED)
 MODEL_CORNERS = slow typ fast
 MODEL_TOLERANCE = 5
-MODEL_ENV = MODEL_OUT=$(MODEL_CHECK) MODEL_LIBS=$(MODEL_LIBS) MODEL_CORNERS="$(MODEL_CORNERS)" MODEL_TOLERANCE=$(MODEL_TOLERANCE)
+# Placed by regions, the layout must give a parent no port group under 0 ps.
+MODEL_MIN_SLACK = $(if $(filter regions,$(PLACEMENT)),0)
+MODEL_ENV = MODEL_OUT=$(MODEL_CHECK) MODEL_LIBS=$(MODEL_LIBS) MODEL_CORNERS="$(MODEL_CORNERS)" MODEL_TOLERANCE=$(MODEL_TOLERANCE) \
+	MODEL_MIN_SLACK=$(MODEL_MIN_SLACK)
 
 check-model: THREADS = 4
 check-model: $(FLOW)/final/$(DESIGN).odb scripts/check_timing_model.tcl $(MODEL_LIBS)/$(DESIGN).lef \
@@ -185,9 +197,10 @@ check-model: $(FLOW)/final/$(DESIGN).odb scripts/check_timing_model.tcl $(MODEL_
 CHECK_DEF ?= $(FLOW)/place/$(DESIGN).def
 
 check-floorplan: $(FLOW)/place/$(DESIGN).odb
-	CHECK_FLOORPLAN_DEF=$(FLOW)/floorplan/$(DESIGN).def CHECK_DEF=$(CHECK_DEF) \
+	CHECK_FLOORPLAN_DEF=$(FLOW)/floorplan/$(DESIGN).def CHECK_DEF=$(CHECK_DEF) FLOW_PLACEMENT=$(PLACEMENT) \
+		CHECK_CONGESTION=$(wildcard $(FLOW)/route/congestion.rpt) \
 		$(LAYOUT) scripts/check_floorplan.tcl > $(CHECK_DEF:.def=.check.log) 2>&1; \
-		status=$$?; grep -E "^(pass|pending|FAIL|SUMMARY|lane band|west column|apb_pclk)" $(CHECK_DEF:.def=.check.log); exit $$status
+		status=$$?; grep -E "^(pass|pending|FAIL|SUMMARY|lane band|west column|apb_pclk|region|outside|congestion)" $(CHECK_DEF:.def=.check.log); exit $$status
 
 FLOW_REPORTS ?= $(FLOW)/final
 

@@ -46,10 +46,19 @@ source /opt/signoff/sdc.tcl
 set core_inputs [get_ports {lane_tvalid* lane_tdata* lane_tlast* out_tready*}]
 set core_outputs [get_ports {lane_tready* out_tvalid* out_tdata* out_tlast* out_tuser* out_tid*}]
 set outside [at_mean_arrival clk]
-set_input_delay {*}$outside -max 300 $core_inputs
+# The layout's repairs may hold the ports to tighter budgets, since the clock
+# reconvergence credit that the block's own tree gives these paths is lost to
+# a parent that times the block from its model.
+set port_margin [expr {[info exists ::flow_port_margin] ? $::flow_port_margin : 0}]
+set_input_delay {*}$outside -max [expr {300 + $port_margin}] $core_inputs
 set_input_delay {*}$outside -min 0 $core_inputs
-set_output_delay {*}$outside -max 340 $core_outputs
+set_output_delay {*}$outside -max [expr {340 + $port_margin}] $core_outputs
 set_output_delay {*}$outside -min 0 $core_outputs
+# The layout's last hold repair may ask out_tready for more than the budget,
+# since each sign-off corner may count it from another register.
+if {[info exists ::flow_ready_hold_margin]} {
+    set_input_delay {*}$outside -min [expr {0 - $::flow_ready_hold_margin}] [get_ports out_tready*]
+}
 
 # TEST INTERFACE
 # Chain 15 holds the APB domain's flops, so its scan ports go with apb_pclk.
@@ -61,14 +70,14 @@ for {set chain 0} {$chain < 15} {incr chain} {
 }
 set test_inputs [get_ports [concat scan_en test_mode $core_chain_in]]
 set test_outputs [get_ports $core_chain_out]
-set_input_delay {*}$outside -max 300 $test_inputs
+set_input_delay {*}$outside -max [expr {300 + $port_margin}] $test_inputs
 set_input_delay {*}$outside -min 0 $test_inputs
-set_output_delay {*}$outside -max 340 $test_outputs
+set_output_delay {*}$outside -max [expr {340 + $port_margin}] $test_outputs
 set_output_delay {*}$outside -min 0 $test_outputs
 set outside [at_mean_arrival apb_pclk]
-set_input_delay {*}$outside -max 300 [get_ports {scan_in[15]}]
+set_input_delay {*}$outside -max [expr {300 + $port_margin}] [get_ports {scan_in[15]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_in[15]}]
-set_output_delay {*}$outside -max 340 [get_ports {scan_out[15]}]
+set_output_delay {*}$outside -max [expr {340 + $port_margin}] [get_ports {scan_out[15]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[15]}]
 
 # APB INTERFACE

@@ -38,11 +38,17 @@ proc hook {name} {
     }
 }
 
-proc read_constraints {} {
-    global sdc_func platform_dir dont_use_cells
+# With repair set, the port budgets carry the flow's port margin.
+proc read_constraints {{repair 0}} {
+    global sdc_func platform_dir dont_use_cells port_margin
     # Scan enable stays free in the layout, so that shift paths are repaired
     # for hold together with the functional ones.
     set ::flow_scan_free 1
+    if {$repair} {
+        set ::flow_port_margin $port_margin
+    } else {
+        unset -nocomplain ::flow_port_margin
+    }
     read_sdc $sdc_func
     # Both sign-off modes hold scan_en by case analysis, so its own setup paths
     # at the functional clock are not real and would only draw repair.

@@ -38,6 +38,9 @@ set clock_ports {clk apb_pclk}
 # COMPARISON
 if {$view eq "compare"} {
     set tolerance $::env(MODEL_TOLERANCE)
+    # With MODEL_MIN_SLACK set, a parent must see at least that slack on
+    # every port group at the slow and fast corners.
+    set floor [expr {[info exists ::env(MODEL_MIN_SLACK)] ? $::env(MODEL_MIN_SLACK) : ""}]
     set corners $::env(MODEL_CORNERS)
     foreach corner $corners {
         foreach side {flat model} {
@@ -105,6 +108,9 @@ if {$view eq "compare"} {
                 if {abs($difference) > $tolerance} {
                     fail [format "%s %s %s: model %.2f ps, flat %.2f ps, %+.2f ps beyond %.1f ps" \
                         $corner $group $check $model $flat $difference $tolerance]
+                }
+                if {$floor ne "" && $corner in {slow fast} && $model < $floor} {
+                    fail [format "%s %s %s: a parent sees %.2f ps, under %.1f ps" $corner $group $check $model $floor]
                 }
             }
         }

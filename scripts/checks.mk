@@ -19,6 +19,11 @@ IR_SOURCE ?= signoff
 IR_SIGNOFF = $(BUILD)/signoff/$(DESIGN)/ir
 IR_OWN = $(BUILD)/ir/$(CHECK_STAGE)
 IR_PICTURE = $(BUILD)/picture/$(DESIGN)_ir.png
+# Release 1.0's whole sign-off run bounds the full-load standard-cell power and
+# each rail's drop at full load (VDD 0.893%, VSS 0.857%), so that no later
+# layout takes the parent's share.
+FULL_LOAD_CELL_MW = 42.532
+IR_CEILINGS = --max-drop-pct VDD=0.894 --max-drop-pct VSS=0.858
 
 .PHONY: scan-sim power-figures ir-map reset-xcheck own-figures clock-report
 
@@ -42,7 +47,7 @@ scan-sim: $(CELL_MODELS) scripts/scan_sim.py scripts/scan_shift_tb.sv
 power-figures: $(CELL_MODELS) scripts/power_figures.py scripts/power_report.tcl
 	python3 scripts/power_figures.py --netlist $(GATE_NETLIST) --models $(CELL_MODELS) $(OWN_MODELS) \
 		--bench $(BENCH_SOURCES) --db $(CHECK_DB) --spef "$(CHECK_SPEF)" --simulator "$(GATE_SIMULATION)" \
-		--layout "$(LAYOUT)" --out $(POWER)
+		--layout "$(LAYOUT)" --out $(POWER) --max-full-load-mw $(FULL_LOAD_CELL_MW)
 
 # IR MAP
 ifeq ($(IR_SOURCE),own)
@@ -53,11 +58,11 @@ ir-map: scripts/ir_grid.tcl scripts/ir_map.py
 		IR_SAIF=$(POWER)/full_load.saif IR_CONFIG=signoff/$(DESIGN).toml \
 		$(LAYOUT) scripts/ir_grid.tcl > $(IR_OWN)/ir_grid.log 2>&1 || (tail -20 $(IR_OWN)/ir_grid.log; exit 1)
 	grep -E "Worstcase IR drop|Percentage drop|ir grid" $(IR_OWN)/ir_grid.log
-	python3 scripts/ir_map.py --ir $(IR_OWN) --out $(IR_PICTURE) \
+	python3 scripts/ir_map.py --ir $(IR_OWN) --out $(IR_PICTURE) $(IR_CEILINGS) \
 		--source "own grid analysis of $(CHECK_DB), the workload's full load at the typical corner"
 else
 ir-map: scripts/ir_map.py
-	python3 scripts/ir_map.py --ir $(IR_SIGNOFF) --out $(IR_PICTURE) \
+	python3 scripts/ir_map.py --ir $(IR_SIGNOFF) --out $(IR_PICTURE) $(IR_CEILINGS) \
 		--source "sign-off grid analysis in $(IR_SIGNOFF)"
 endif
 

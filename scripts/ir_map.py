@@ -48,8 +48,17 @@ def main():
     parser.add_argument("--supply", type=float, default=0.7, help="volts of the typical corner")
     parser.add_argument("--source", required=True, help="what made the voltages, for the caption")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--max-drop-pct", action="append", default=[], metavar="NET=PCT",
+                        help="ceiling on a rail's worst drop, in percent of the supply")
     args = parser.parse_args()
 
+    ceilings = {}
+    for entry in args.max_drop_pct:
+        net, _, value = entry.partition("=")
+        if net not in args.nets or not value:
+            print(f"IR MAP FAIL: ceiling {entry} names no rail of {' '.join(args.nets)}")
+            return 1
+        ceilings[net] = float(value)
     drops = {}
     for net in args.nets:
         path = os.path.join(args.ir, f"{net}.voltage.csv")
@@ -74,6 +83,7 @@ def main():
     layers = [layout.layer(level + 1, 0) for level in range(LEVELS)]
     ink = layout.layer(100, 0)
     gap = 24.0
+    over = []
     for index, net in enumerate(args.nets):
         base = (len(args.nets) - 1 - index) * (height + gap)
         worst_bin = {}
@@ -93,6 +103,8 @@ def main():
         top.shapes(ink).insert(db.DText(caption, db.DTrans(db.DVector(0, base + height + 6))))
         print(f"{net}: worst drop {net_worst * 1e3:.2f} mV ({100.0 * net_worst / args.supply:.2f}%) "
               f"over {len(drops[net])} pins")
+        if net in ceilings and 100.0 * net_worst / args.supply > ceilings[net]:
+            over.append(f"{net} drops {100.0 * net_worst / args.supply:.3f}%, above {ceilings[net]:.3f}%")
 
     # COLOUR SCALE
     bar_x = width + 12
@@ -125,6 +137,10 @@ def main():
     view.save_image(args.out, 1400, int(1400 * (total + 36) / (bar_x + 66)))
     if not os.path.isfile(args.out):
         print(f"IR MAP FAIL: no picture written to {args.out}")
+        return 1
+    for problem in over:
+        print(f"IR MAP FAIL: {problem}")
+    if over:
         return 1
     print(f"IR MAP PASS: {args.out} from {args.source}")
     return 0

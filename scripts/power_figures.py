@@ -109,6 +109,8 @@ def main():
     parser.add_argument("--simulator", required=True, help="command that runs TOP LOG [--activity ..] SOURCES..")
     parser.add_argument("--layout", required=True, help="command that runs a layout tool script")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--max-full-load-mw", type=float, default=None,
+                        help="ceiling on the full-load standard-cell power")
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
     simulator = shlex.split(args.simulator)
@@ -202,6 +204,10 @@ def main():
             lines.append(f"FIGURE {window}_share_pct {share:.1f}")
         if limit is not None and share > limit:
             failed.append(f"{window} standard-cell power is {share:.1f}% of full load, above {limit:.0f}%")
+
+    if args.max_full_load_mw is not None and cells["full_load"] > args.max_full_load_mw:
+        failed.append(f"full-load standard-cell power is {cells['full_load']:.3f} mW, "
+                      f"above {args.max_full_load_mw:.3f} mW")
 
     # MACROS IN THE IDLE WINDOW
     duration, macros = enables["idle"]

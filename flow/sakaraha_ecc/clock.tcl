@@ -3,7 +3,7 @@ source flow/sakaraha_ecc/setup.tcl
 set_thread_count $threads
 
 load_stage place {slow fast}
-read_constraints
+read_constraints 1
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set block [ord::get_db_block]
 
@@ -91,7 +91,7 @@ repair_clock_nets
 # Port budgets follow the tree, so the constraints are read again with the
 # tree counted.
 set ::clock_tree_built 1
-read_constraints
+read_constraints 1
 estimate_parasitics -placement
 # From here on the Vt mix of placement is held: a swap to a cell of over
 # twice the leakage is refused. Unbounded, the repair after the tree took

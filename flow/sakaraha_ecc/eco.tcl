@@ -5,7 +5,7 @@ set_thread_count $threads
 file mkdir $build_dir/eco
 load_stage route {slow fast}
 set ::clock_tree_built 1
-read_constraints
+read_constraints 1
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set block [ord::get_db_block]
 
@@ -35,9 +35,18 @@ foreach inst [$block getInsts] {
 # around legalization.
 remove_fillers
 global_route -start_incremental
-set_opt_config -limit_sizing_leakage 2
+set_opt_config -limit_sizing_leakage $eco_leakage_limit
 repair_design
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
+# Hold is repaired on the port budgets as written, so that a pad on an input's
+# path may take the setup slack that the port margin holds back, and with
+# more asked of out_tready: a sign-off session, one corner at a time, may count
+# its budget from another register than this session does.
+if {$port_margin > 0} {
+    set ::flow_ready_hold_margin $eco_ready_hold_margin
+    read_constraints
+    unset ::flow_ready_hold_margin
+}
 repair_timing -hold -hold_margin $eco_hold_margin
 set locked {}
 foreach inst [$block getInsts] {

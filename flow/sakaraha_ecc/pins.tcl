@@ -32,8 +32,15 @@ proc constrain_pins {strips} {
         set_io_pin_constraint -pin_names $pins -region [format "bottom:%.3f-%.3f" {*}$range]
     }
 
+    # With regions each port's pins stand over its output strip.
     set middle [expr {($core_left + $core_right) / 2.0}]
-    foreach port {0 1} range [list [list $core_left $middle] [list $middle $core_right]] {
+    set ranges [list [list $core_left $middle] [list $middle $core_right]]
+    if {$::placement eq "regions"} {
+        source flow/sakaraha_ecc/regions.tcl
+        set plan [region_plan $block]
+        set ranges [lmap port {0 1} { lmap {x y} [lrange [lindex [dict get $plan output$port] 0] 0 3] { set x } }]
+    }
+    foreach port {0 1} range $ranges {
         set pins [concat "out_tvalid\[$port\]" "out_tready\[$port\]" "out_tlast\[$port\]" \
             [bus_bits out_tdata [expr {128 * $port}] [expr {128 * $port + 127}]] \
             [bus_bits out_tuser [expr {2 * $port}] [expr {2 * $port + 1}]] \
@@ -46,6 +53,18 @@ proc constrain_pins {strips} {
         if {[regexp {^(apb_|scan_|test_mode$|clk$|rst_n$)} [$port getName]]} {
             lappend west_pins [$port getName]
         }
+    }
+    # A trial entry of clk on the south edge in the west channel of the gap,
+    # between lane 3's macros and the queue's.
+    if {$::clock_entry eq "gap"} {
+        set west_pins [lsearch -all -inline -not -exact $west_pins clk]
+        set lane3 [$block findInst "g_lane\[3\].u_lane.u_buf_lo.u_ram"]
+        set queue [$block findInst "u_queue.u_mem0.u_ram"]
+        set dbu [$block getDefUnits]
+        set_io_pin_constraint -pin_names clk -region [format "bottom:%.3f-%.3f" \
+            [expr {[[$lane3 getBBox] xMax] / double($dbu) + $macro_halo}] [expr {[[$queue getBBox] xMin] / double($dbu) - $macro_halo}]]
+    } elseif {$::clock_entry ne "west"} {
+        error "pins: no clock entry $::clock_entry"
     }
     set_io_pin_constraint -pin_names $west_pins -region [format "left:%.3f-%.3f" $core_bottom $core_top]
 }

@@ -5,7 +5,7 @@ set_thread_count $threads
 file mkdir $build_dir/route
 load_stage clock {slow fast}
 set ::clock_tree_built 1
-read_constraints
+read_constraints 1
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 
 # GLOBAL ROUTE
