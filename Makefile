@@ -43,11 +43,13 @@ ci-layout:
 # SIGN-OFF
 # Every stage is built again from the sources. The project's own scripts run
 # even when the command fails, and any failure fails the target.
+# SIGNOFF_FLAGS adds options to the whole run, such as --record.
 signoff:
 	rm -rf $(BUILD)/synth $(FLOW)
 	$(MAKE) gds views
 	status=0; \
-	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$(DESIGN) || status=1; \
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) -D views=$(COMMITTED_VIEWS) $(SIGNOFF_FLAGS) \
+		--out $(BUILD)/signoff/$(DESIGN) || status=1; \
 	$(MAKE) -k scan-sim power-figures ir-map reset-xcheck own-figures clock-report check-model || status=1; \
 	exit $$status
 
@@ -161,9 +163,13 @@ $(RELEASED)/%.lef: $(VIEWS)/%.lef
 	mkdir -p $(@D)
 	(echo '# $(GENERATED_BY)'; $(VIEW_HEADER_STRIP) $<) > $@
 
+# Release 1.0's views stay in views/ while the placement by regions keeps its
+# own in views/regions.
+COMMITTED_VIEWS = $(if $(filter regions,$(PLACEMENT)),views/regions,views)
+
 update-views: released-views
-	mkdir -p views
-	cp $(addprefix $(RELEASED)/,$(RELEASED_VIEWS)) views/
+	mkdir -p $(COMMITTED_VIEWS)
+	cp $(addprefix $(RELEASED)/,$(RELEASED_VIEWS)) $(COMMITTED_VIEWS)/
 
 # TIMING MODEL CHECK
 # Each timing model in a parent of its own against the flat block on the same
