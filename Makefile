@@ -6,15 +6,8 @@ RTL_FILES ?= $(shell cat rtl/files.f)
 NETLIST ?= $(BUILD)/synth/$(DESIGN).v
 FLOW = $(BUILD)/flow
 
-# PLACEMENT
-# free places the cells as the placer likes (release 1.0); regions holds each
-# unit to its region. The stamp rebuilds the layout when the choice changes.
-PLACEMENT = free
-PLACEMENT_STAMP = $(FLOW)/placement.txt
-$(shell mkdir -p $(FLOW); test "`cat $(PLACEMENT_STAMP) 2>/dev/null`" = "$(PLACEMENT)" || echo $(PLACEMENT) > $(PLACEMENT_STAMP))
-
-FLOW_ENV = FLOW_BUILD=$(FLOW) FLOW_NETLIST=$(NETLIST) FLOW_PLACEMENT=$(PLACEMENT)
-FLOW_COMMON = flow/common.tcl flow/$(DESIGN)/setup.tcl constraints/func.sdc $(wildcard tools/hooks/*.tcl) $(PLACEMENT_STAMP)
+FLOW_ENV = FLOW_BUILD=$(FLOW) FLOW_NETLIST=$(NETLIST)
+FLOW_COMMON = flow/common.tcl flow/$(DESIGN)/setup.tcl constraints/func.sdc $(wildcard tools/hooks/*.tcl)
 PLATFORM = $(FLOW_HOME)/platforms/asap7
 SIGNOFF_JOBS = 4
 
@@ -48,8 +41,7 @@ signoff:
 	rm -rf $(BUILD)/synth $(FLOW)
 	$(MAKE) gds views
 	status=0; \
-	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) -D views=$(COMMITTED_VIEWS) $(SIGNOFF_FLAGS) \
-		--out $(BUILD)/signoff/$(DESIGN) || status=1; \
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(DESIGN) || status=1; \
 	$(MAKE) -k scan-sim power-figures ir-map reset-xcheck own-figures clock-report check-model || status=1; \
 	exit $$status
 
@@ -163,13 +155,9 @@ $(RELEASED)/%.lef: $(VIEWS)/%.lef
 	mkdir -p $(@D)
 	(echo '# $(GENERATED_BY)'; $(VIEW_HEADER_STRIP) $<) > $@
 
-# Release 1.0's views stay in views/ while the placement by regions keeps its
-# own in views/regions.
-COMMITTED_VIEWS = $(if $(filter regions,$(PLACEMENT)),views/regions,views)
-
 update-views: released-views
-	mkdir -p $(COMMITTED_VIEWS)
-	cp $(addprefix $(RELEASED)/,$(RELEASED_VIEWS)) $(COMMITTED_VIEWS)/
+	mkdir -p views
+	cp $(addprefix $(RELEASED)/,$(RELEASED_VIEWS)) views/
 
 # TIMING MODEL CHECK
 # Each timing model in a parent of its own against the flat block on the same
@@ -179,8 +167,8 @@ MODEL_CHECK = $(BUILD)/model_check
 MODEL_LIBS ?= $(RELEASED)
 MODEL_CORNERS = slow typ fast
 MODEL_TOLERANCE = 5
-# Placed by regions, the layout must give a parent no port group under 0 ps.
-MODEL_MIN_SLACK = $(if $(filter regions,$(PLACEMENT)),0)
+# A parent must see no port group under 0 ps at the slow and fast corners.
+MODEL_MIN_SLACK = 0
 MODEL_ENV = MODEL_OUT=$(MODEL_CHECK) MODEL_LIBS=$(MODEL_LIBS) MODEL_CORNERS="$(MODEL_CORNERS)" MODEL_TOLERANCE=$(MODEL_TOLERANCE) \
 	MODEL_MIN_SLACK=$(MODEL_MIN_SLACK)
 
@@ -203,7 +191,7 @@ check-model: $(FLOW)/final/$(DESIGN).odb scripts/check_timing_model.tcl $(MODEL_
 CHECK_DEF ?= $(FLOW)/place/$(DESIGN).def
 
 check-floorplan: $(FLOW)/place/$(DESIGN).odb
-	CHECK_FLOORPLAN_DEF=$(FLOW)/floorplan/$(DESIGN).def CHECK_DEF=$(CHECK_DEF) FLOW_PLACEMENT=$(PLACEMENT) \
+	CHECK_FLOORPLAN_DEF=$(FLOW)/floorplan/$(DESIGN).def CHECK_DEF=$(CHECK_DEF) \
 		CHECK_CONGESTION=$(wildcard $(FLOW)/route/congestion.rpt) \
 		$(LAYOUT) scripts/check_floorplan.tcl > $(CHECK_DEF:.def=.check.log) 2>&1; \
 		status=$$?; grep -E "^(pass|pending|FAIL|SUMMARY|lane band|west column|apb_pclk|region|outside|congestion)" $(CHECK_DEF:.def=.check.log); exit $$status
@@ -211,7 +199,7 @@ check-floorplan: $(FLOW)/place/$(DESIGN).odb
 FLOW_REPORTS ?= $(FLOW)/final
 
 check-flow: $(FLOW)/final/$(DESIGN).odb
-	python3 scripts/check_flow.py --reports $(FLOW_REPORTS) --pending signoff/pending --design $(DESIGN)
+	python3 scripts/check_flow.py --reports $(FLOW_REPORTS) --pending tb/pending --design $(DESIGN)
 
 early: $(FLOW)/place/$(DESIGN).odb
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --early $(FLOW)/place/$(DESIGN).def --out $(BUILD)/signoff/early

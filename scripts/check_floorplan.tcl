@@ -2,10 +2,10 @@
 # CHECK_FLOORPLAN_DEF the floorplan's DEF, for the starting utilization.
 source flow/sakaraha_ecc/setup.tcl
 
-# A rule with a key may miss while signoff/pending lists that key.
+# A rule with a key may miss while tb/pending lists that key.
 set pending {}
-if {[file exists signoff/pending]} {
-    set fd [open signoff/pending]
+if {[file exists tb/pending]} {
+    set fd [open tb/pending]
     foreach line [split [read $fd] \n] {
         if {[regexp {^\s*([^#\s]\S*)} $line -> key]} {
             lappend pending $key
@@ -211,72 +211,8 @@ foreach blockage [$block getBlockages] {
 }
 verdict [expr {$soft >= 1}] "soft blockage in the queue's back channel"
 
-# REGION DENSITIES
-# The flow's placement setting names the plan that the layout follows.
-if {$placement eq "free"} {
-    # The lane band runs up to the top of the lane macros. Above it, the north band
-    # less its west column (APB) is the decoders' region, held to 60.6% of its rows.
-    set band_top 0
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] isBlock] && [string match g_lane* [$inst getName]]} {
-            set band_top [expr {max($band_top, [[$inst getBBox] yMax])}]
-        }
-    }
-    set column_edge [expr {[$core xMin] + round($apb_column * $dbu)}]
-    proc region_of {x y} {
-        global band_top column_edge
-        if {$y < $band_top} {
-            return lane
-        }
-        return [expr {$x < $column_edge ? "column" : "decoders"}]
-    }
-    foreach region {lane column decoders} {
-        dict set row_area $region 0.0
-        dict set cell_area $region 0.0
-    }
-    # Rows are cut at the column's edge by the site grid.
-    foreach row [$block getRows] {
-        set bbox [$row getBBox]
-        if {[$bbox yMin] < $band_top} {
-            dict set row_area lane [expr {[dict get $row_area lane] + [um [$bbox dx]] * [um [$bbox dy]]}]
-            continue
-        }
-        set west [expr {max(0, min([$bbox xMax], $column_edge) - [$bbox xMin])}]
-        set east [expr {[$bbox dx] - $west}]
-        dict set row_area column [expr {[dict get $row_area column] + [um $west] * [um [$bbox dy]]}]
-        dict set row_area decoders [expr {[dict get $row_area decoders] + [um $east] * [um [$bbox dy]]}]
-    }
-    set apb_outside 0
-    set apb_flops 0
-    foreach inst [$block getInsts] {
-        set master [$inst getMaster]
-        if {[$master isBlock] || [$inst getPlacementStatus] eq "NONE"} continue
-        if {[string match FILLER* [$master getName]] || [string match DECAP* [$master getName]]} continue
-        set box [$inst getBBox]
-        set region [region_of [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-        dict set cell_area $region [expr {[dict get $cell_area $region] + [um [$master getWidth]] * [um [$master getHeight]]}]
-        if {[string match u_apb.* [$inst getName]] && [$inst findITerm SI] ne "NULL"} {
-            incr apb_flops
-            if {$region ne "column"} {
-                incr apb_outside
-            }
-        }
-    }
-    foreach region {lane column decoders} {
-        dict set density $region [expr {[dict get $cell_area $region] / max(1e-9, [dict get $row_area $region])}]
-    }
-    puts [format "lane band: %.1f um2 of cells in %.1f um2 of rows, %.1f%%" \
-        [dict get $cell_area lane] [dict get $row_area lane] [expr {100 * [dict get $density lane]}]]
-    puts [format "west column (%.1f um): %.1f um2 of cells in %.1f um2 of rows, %.1f%%" $apb_column \
-        [dict get $cell_area column] [dict get $row_area column] [expr {100 * [dict get $density column]}]]
-    puts "west column: [expr {$apb_flops - $apb_outside}] of $apb_flops APB registers"
-    verdict [expr {[dict get $density decoders] <= 0.606}] [format "decoders' region at 60.6%% or less: %.1f um2 of cells in %.1f um2 of rows, %.1f%%" \
-        [dict get $cell_area decoders] [dict get $row_area decoders] [expr {100 * [dict get $density decoders]}]] floorplan_decoders_region
-} elseif {$placement eq "regions"} {
-    source scripts/check_regions.tcl
-} else {
-    verdict 0 "placement plan $placement known"
-}
+# REGIONS
+source scripts/check_regions.tcl
 
 # PINS
 set middle [expr {([$core xMin] + [$core xMax]) / 2}]

@@ -195,5 +195,15 @@ if {[info exists ::env(CHECK_CONGESTION)] && $::env(CHECK_CONGESTION) ne ""} {
         foreach {region count} [lsort -stride 2 -index 1 -integer -decreasing $edges] {
             puts [format "congestion: %-18s %5d" $region $count]
         }
+        # A region planned above release 1.0's fullest (60.6%) is proven only by
+        # a routed layout with no gcell edge over capacity in it.
+        set crowded {}
+        dict for {region count} $edges {
+            if {[dict exists $planned $region] && [dict get $planned $region] > 0.606} {
+                lappend crowded "$region $count"
+            }
+        }
+        verdict [expr {[llength $crowded] == 0}] \
+            "no gcell edge over capacity in a region planned above 60.6% ([join $crowded {, }])" floorplan:regions_proof
     }
 }

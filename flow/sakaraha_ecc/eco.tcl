@@ -42,11 +42,9 @@ repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
 # path may take the setup slack that the port margin holds back, and with
 # more asked of out_tready: a sign-off session, one corner at a time, may count
 # its budget from another register than this session does.
-if {$port_margin > 0} {
-    set ::flow_ready_hold_margin $eco_ready_hold_margin
-    read_constraints
-    unset ::flow_ready_hold_margin
-}
+set ::flow_ready_hold_margin $eco_ready_hold_margin
+read_constraints
+unset ::flow_ready_hold_margin
 repair_timing -hold -hold_margin $eco_hold_margin
 set locked {}
 foreach inst [$block getInsts] {

@@ -32,14 +32,10 @@ proc constrain_pins {strips} {
         set_io_pin_constraint -pin_names $pins -region [format "bottom:%.3f-%.3f" {*}$range]
     }
 
-    # With regions each port's pins stand over its output strip.
-    set middle [expr {($core_left + $core_right) / 2.0}]
-    set ranges [list [list $core_left $middle] [list $middle $core_right]]
-    if {$::placement eq "regions"} {
-        source flow/sakaraha_ecc/regions.tcl
-        set plan [region_plan $block]
-        set ranges [lmap port {0 1} { lmap {x y} [lrange [lindex [dict get $plan output$port] 0] 0 3] { set x } }]
-    }
+    # Each port's pins stand over its output strip.
+    source flow/sakaraha_ecc/regions.tcl
+    set plan [region_plan $block]
+    set ranges [lmap port {0 1} { lmap {x y} [lrange [lindex [dict get $plan output$port] 0] 0 3] { set x } }]
     foreach port {0 1} range $ranges {
         set pins [concat "out_tvalid\[$port\]" "out_tready\[$port\]" "out_tlast\[$port\]" \
             [bus_bits out_tdata [expr {128 * $port}] [expr {128 * $port + 127}]] \

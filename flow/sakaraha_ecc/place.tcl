@@ -10,14 +10,10 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 set block [ord::get_db_block]
 
 # REGIONS
-if {$placement eq "regions"} {
-    source flow/sakaraha_ecc/regions.tcl
-    set plan [region_plan $block]
-    set grouped [create_regions $block $plan [assign_units $block]]
-    puts "regions: $grouped cells in [dict size $plan] regions"
-} elseif {$placement ne "free"} {
-    error "placement: no plan $placement"
-}
+source flow/sakaraha_ecc/regions.tcl
+set plan [region_plan $block]
+set grouped [create_regions $block $plan [assign_units $block]]
+puts "regions: $grouped cells in [dict size $plan] regions"
 
 # FIRST PLACEMENT
 global_placement -skip_io -density $place_density
@@ -223,10 +219,8 @@ place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer -corner_avoidan
 global_placement -timing_driven -routability_driven -density $place_density
 # The pins follow the registers that drive or take them once these have
 # found their places in the regions.
-if {$placement eq "regions"} {
-    remove_regions $block
-    place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer -corner_avoidance 2 -min_distance 0.096
-}
+remove_regions $block
+place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer -corner_avoidance 2 -min_distance 0.096
 estimate_parasitics -placement
 
 # PORT BUFFERS

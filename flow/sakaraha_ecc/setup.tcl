@@ -4,9 +4,6 @@ set lib_dir $platform_dir/lib/NLDM
 set build_dir [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/flow"}]
 set netlist [expr {[info exists ::env(FLOW_NETLIST)] ? $::env(FLOW_NETLIST) : "build/synth/$design.v"}]
 set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
-# free leaves every cell to the placer (release 1.0), regions holds each unit
-# to its region.
-set placement [expr {[info exists ::env(FLOW_PLACEMENT)] ? $::env(FLOW_PLACEMENT) : "free"}]
 
 # LIBRARIES
 set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
@@ -58,7 +55,6 @@ set macro_pin_grid 0.048           ;# M4 track pitch; macro origins sit on it so
 set macro_gap 0.48                 ;# between macros that stand edge to edge, for the wires into pins near a corner
 set queue_channel 15.0             ;# logic channel beside the queue column
 set strip_min 20.0                 ;# lane pair logic strip
-set apb_column 40.0                ;# west end of the north band, where the APB registers stand
 set tap_distance 25.0              ;# the kit's rule is 30 um from a tap
 
 # M7 RESERVATION
@@ -71,9 +67,9 @@ set m7_period_tracks 192
 # PINS
 set pin_hor_layer M4
 set pin_ver_layer M5
-# Placed by regions, clk enters the south edge in the west channel of the
-# middle gap, which brings the port registers' clock 21 ps earlier.
-set clock_entry [expr {$placement eq "regions" ? "gap" : "west"}]
+# clk enters the south edge in the west channel of the middle gap, which
+# brings the output ports' registers' clock 21 ps earlier than the west edge.
+set clock_entry gap
 
 # ROUTING
 set min_routing_layer M2
@@ -90,7 +86,6 @@ set clock_ports {clk apb_pclk}
 set scan_chains 16
 
 # REGIONS
-# Used with the placement by units (FLOW_PLACEMENT=regions).
 set region_border 1.08             ;# rows inside each pin edge left to port buffers
 set apb_column_width 30.0
 set output_strip_depth 4.05
@@ -99,22 +94,21 @@ set lane_column 9.0                ;# beside the lane's macros, their whole heig
 set gather_depth 11.88             ;# bottom of the north band above the gather's strips
 
 # REPAIR
-# Placed by regions, every repair adds 35 ps to the input and output budgets,
-# the clock reconvergence credit of the port paths that a parent does not
-# give, and may spend twice the area on a unit of period, which the denser
-# decoders' region needs.
-set port_margin [expr {$placement eq "regions" ? 35.0 : 0.0}]
-set repair_area_per_period [expr {$placement eq "regions" ? 40 : 20}]
+# Every repair adds 35 ps to the input and output budgets, the clock
+# reconvergence credit of the port paths that a parent does not give, and may
+# spend 40% of area on 1% of period, which the decoders' region needs.
+set port_margin 35.0
+set repair_area_per_period 40
 
 # ECO
-# Placed by regions, the last repair may take cells of up to 20 times the
-# leakage, which the key-equation loop needs after routing, pads hold by a
-# picosecond more, and that of out_tready by 25 ps more: the register that a
-# sign-off corner counted its budget from stood 15 ps apart from the flow's.
+# The last repair may take cells of up to 20 times the leakage, which the
+# key-equation loop needs after routing, and pads the hold of out_tready by
+# 25 ps more: the register that a sign-off corner counted its budget from
+# stood 15 ps apart from the flow's.
 set eco_setup_margin 8             ;# ps on extracted parasitics; sign-off read up to 4.4 ps worse
-set eco_hold_margin [expr {$placement eq "regions" ? 4 : 3}]
+set eco_hold_margin 4
 set eco_ready_hold_margin 25
-set eco_leakage_limit [expr {$placement eq "regions" ? 20 : 2}]
+set eco_leakage_limit 20
 
 # TRIALS
 # A file of settings that a trial run changes, read last.
