@@ -152,3 +152,43 @@ fail on the RTL were missing rules of the specification, which now states them.
      - low
      - No copy is made in reset, and the acknowledge falls only with the request.
      - directed case (snapshot write with the reset at swept offsets)
+
+The placement by the data flow was reviewed as a plan with its density
+budgets, before the regions were written (cases T1 to T5). Each fix is in the
+specification's floorplan, and each case is covered by the layout runs of
+"Placement by regions" in runs/ and by the checks named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - T1
+     - Output strips 10 um deep and a 40 um APB column leave the decoders 64 to 68% of the north band, 81% for decoder 0 with a split at the die's middle; the one layout with the decoders at 64% had lost 28 ps of setup.
+     - high
+     - Output strips 4.05 um deep, an APB column of 30 um, the decoders split where their rows are equal (x = 164.0 um). Planned at 68.3% by release 1.0's growth, they hold 63.7% and 63.4% at placement. Their key-equation loop is repaired with cells of up to 20 times the leakage at the ECO and twice the area per unit of period in every repair.
+     - ``make check-floorplan`` (densities against the ceilings); the routed layout meets sign-off setup at +14.5 ps, but 64 gcell edges in the decoders' regions are over capacity and the flow's final setup is +6.9 ps, so the routed trial does not prove the density (open in ``tb/pending``)
+   * - T2
+     - Lanes, gathers and the queue need about 62% of the lane band's rows, 70% in strips holding two lanes and half a gather, and release 1.0's six gcell edges over capacity were in this band at 56%.
+     - medium
+     - Lanes in 9 um columns by their macros, each gather in the middle of its strips and the bottom 11.9 um of the north band above them, the queue in its channel; the lanes keep their accumulators, whose vectors cross the macros on M6.
+     - ``make check-floorplan`` (lanes 61.9 to 66.5%, gathers 64.4% and 60.3%); the routed layout's congestion by region: 3 edges in the lanes' regions, 35 in the gathers', 76 over the macros' pin edges, 194 in the queue's channel (open, with T1)
+   * - T3
+     - Regions over every row leave the cells that belong to no unit (19,446 of 122,060 in release 1.0) no legal rows, or crowd the regions further.
+     - medium
+     - The regions hold global placement only and are removed before legalization, so that port, repair, tree and hold buffers take free sites by their loads; a 1.08 um border inside each pin edge and the gap's east channel belong to no unit.
+     - ``check_placement`` at every stage; ``make check-floorplan`` (each region's density counts every cell, 93 to 99.9% of each unit's cells inside its region)
+   * - T4
+     - A clock entry at the die's middle lands on the queue's macros, and the 45 to 150 ps of trunk it saves are worth only 4.5 to 15 ps at 5% derate.
+     - medium
+     - ``clk`` stays on the west edge unless a trial with the tree built gains over 20 ps of mean insertion at the port registers; the gap's west channel, not the macros, is the entry tried. The trial on one placement gained 20.8 ps at the output ports' registers and 18 ps of macro spread, so ``clk`` enters there.
+     - the clock report before and after (``make clock-report``), and ``make check-model``, which holds every port group to 0 ps or more from a parent's view
+   * - T5
+     - "IR within the limits" lets the block's drop grow to 1.3% and cut the parent's share of the budget from 1.9% to 1.4%.
+     - low
+     - The static drop at full load is held at release 1.0's, 0.893% on VDD and 0.858% on VSS.
+     - the ``ir_drop_pct`` goal of the whole sign-off run and ``make ir-map`` (each rail's ceiling)

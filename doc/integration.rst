@@ -6,10 +6,31 @@ two copies, each serving eight flash channels. Ports, registers and their
 behaviour are in "Sakaraha-ECC interface", resets and clocking in
 "Sakaraha-ECC specification", section Clocks, resets and modes.
 
-Release 1.0 is commit 9f9702d, the layout of the frozen RTL (commit
-cdbafa7), signed off by the release runs ("Release 1.0" in runs/). Every view below is rebuilt by
-make from a clean checkout. The final DEF and the views committed in
-``views/`` were seen to rebuild byte for byte the same.
+Release 1.1 is commit RELEASE_COMMIT, the frozen RTL (commit cdbafa7) laid out again with
+every unit held to a region by the data flow ("Release 1.1" and "Placement
+by regions" in runs/). Release 1.0 (commit 9f9702d) is rebuilt from its own
+commit with ``make signoff``. Every view below is rebuilt by make from a
+clean checkout. The final DEF and the views committed in ``views/`` were seen
+to rebuild byte for byte the same.
+
+Changes from 1.0
+----------------
+
+- The standard cells are placed by units ("Sakaraha-ECC specification",
+  Floorplan): the output stages along the north edge under their pins, the
+  decoders in the north band, each lane in a column beside its macros, each
+  gather between its lanes and its output stage, the queue by its macros.
+  Macros, the outline, the grid and the M7 stripes are unchanged.
+- ``clk`` enters the south edge at x = 138.3 um, in the middle gap's west
+  channel, in place of the west edge. Each output port's pins stand over a
+  104 um strip (port 0 x = 32.2 to 136.1 um, port 1 x = 181.4 to 285.4 um) in
+  place of the whole half of the north edge.
+- Every port group meets its budget from a parent's view at the slow and
+  fast corners. The 10 ps of margin that release 1.0 asked of the parent on
+  ``out_*`` is no longer needed.
+- The abstract and the three timing models are new (``views/``).
+- The static drop at full load is lower on VDD and higher on VSS than release
+  1.0's (below).
 
 Views
 -----
@@ -66,9 +87,10 @@ bound on ``rst_n`` and ``apb_presetn``, whose arcs are recovery checks
 against the clock, so the parent bounds the resets' assertion skew itself.
 
 ``make check-model`` times each model in a parent against the flat block on
-the same parasitics and constraints, group by group. Every group agrees
-within 0.75 ps at all three corners ("Timing models against the flat block"
-in runs/). Worst slacks from the models, in ps:
+the same parasitics and constraints, group by group, and fails any group
+under 0 ps at the slow or fast corner. Every group agrees within 0.53 ps at
+all three corners, and every group meets its budget ("Release 1.1" in runs/).
+Worst slacks from the models, in ps:
 
 .. list-table::
    :header-rows: 1
@@ -79,66 +101,64 @@ in runs/). Worst slacks from the models, in ps:
      - fast setup
      - fast hold
    * - lane inputs
-     - 27.6
-     - 62.7
-     - 195.9
-     - 21.7
+     - 48.4
+     - 53.0
+     - 201.5
+     - 18.4
    * - lane outputs
-     - 15.5
-     - 101.6
-     - 137.8
-     - 53.3
+     - 33.4
+     - 55.7
+     - 139.7
+     - 29.5
    * - output-port inputs
-     - 16.0
-     - 85.1
-     - 183.2
-     - 33.2
+     - 12.8
+     - 75.1
+     - 179.9
+     - 24.7
    * - output-port outputs
-     - -9.5
-     - 82.8
-     - 138.0
-     - 36.4
+     - 27.4
+     - 42.2
+     - 149.0
+     - 15.2
    * - APB inputs
-     - 1133.4
-     - 28.3
-     - 1782.2
-     - 6.7
+     - 1109.7
+     - 38.4
+     - 1757.2
+     - 11.3
    * - APB outputs
-     - 1981.5
-     - 123.6
-     - 2192.2
-     - 55.8
+     - 2063.9
+     - 123.1
+     - 2229.5
+     - 54.6
    * - scan inputs
-     - 54.8
-     - 43.1
-     - 215.4
-     - 10.5
+     - 50.8
+     - 68.2
+     - 211.0
+     - 21.3
    * - scan outputs
-     - 71.8
-     - 57.2
-     - 185.3
+     - 60.1
+     - 58.0
+     - 186.3
      - 20.3
    * - resets (recovery)
-     - 321.5
+     - 313.9
      - cut
-     - 342.8
+     - 340.7
      - cut
 
 These slacks count each budget from the clock edge at the port, moved by the
 arrival at the register that the SDC counts from, with the 5% derates on
-both. Seen so from a parent, the output ports miss setup at the slow corner
-by 9.0 ps (``out_tdata[175]``). Sign-off, which counts the budgets from the
-mean arrival at the port registers, passes them with +48.3 ps, and the SDC
-as written gives +3.0 ps, helped by reconvergence credit inside the block
-that a parent register cannot share. The parent should therefore clock the
-receivers of ``out_*`` at least 10 ps later than the block's mean register
-arrival below, or give the output ports 330 ps of output delay in place of
-340 ps.
+both, and so without the reconvergence credit that the block's own tree
+gives its port paths, which a parent's registers do not share. The layout's
+repairs held every port budget 35 ps tighter for that reason, so the parent
+needs no margin of its own on any port. Release 1.0's output ports missed by
+9.5 ps seen so.
 
 Clocks and resets
 -----------------
 
-- ``clk`` (678 ps) enters on the west edge and feeds the block's own tree.
+- ``clk`` (678 ps) enters on the south edge at x = 138.3 um and feeds the
+  block's own tree.
   The port budgets count from the mean clock arrival at the port registers,
   which the whole sign-off run measures:
 
@@ -150,16 +170,16 @@ Clocks and resets
        - typical
        - fast
      * - ``clk``
-       - 304.3 ps
-       - 229.4 ps
-       - 189.5 ps
+       - 306.6 ps
+       - 236.2 ps
+       - 198.4 ps
      * - ``apb_pclk``
-       - 86.7 ps
-       - 64.8 ps
-       - 53.0 ps
+       - 88.0 ps
+       - 65.8 ps
+       - 53.8 ps
 
-  The port registers lie within 17.8 ps of the mean at the slow corner
-  (19.5 ps at the fast one), against 33.9 ps allowed. The project's clock
+  The port registers lie within 14.7 ps of the mean at the slow corner
+  (18.0 ps at the fast one), against 33.9 ps allowed. The project's clock
   report gives the arrivals at the input and output registers and at the
   macros ("Clock insertion and skew at the port registers and macros" in
   runs/).
@@ -177,8 +197,9 @@ Ports and budgets
   way on ``apb_pclk``. Inputs are driven by ``BUFx2_ASAP7_75t_R`` and outputs
   load 5 fF.
 - Lane pins are on the south edge, under each lane's logic strip. The output
-  ports are on the north edge, port 0 over the west half and port 1 over the
-  east half. APB, test pins, clocks and resets are on the west edge.
+  ports are on the north edge, port 0 from x = 32.2 to 136.1 um and port 1
+  from x = 181.4 to 285.4 um. ``clk`` is on the south edge at x = 138.3 um.
+  APB, test pins, ``apb_pclk`` and the resets are on the west edge.
 
 Routing
 -------
@@ -208,35 +229,37 @@ without cell delays, so all of these are estimates.
      - limit
      - source
    * - full load: every lane at channel rate, six bad rows in every frame
-     - 42.5 mW (154.1 mW with the macros)
+     - 42.4 mW (153.9 mW with the macros)
      - 100%
      -
      - ``make power-figures``; sign-off ``power``
    * - partial load: two lanes at channel rate, clean frames
-     - 7.37 mW
-     - 17.3%
+     - 7.48 mW
+     - 17.6%
      - 35%
      - ``make power-figures``
    * - idle: lanes quiet, no macro enabled (0 of 19)
-     - 1.19 mW
-     - 2.8%
+     - 1.24 mW
+     - 2.9%
      - 15%
      - ``make power-figures``
 
-The static drop at full load is 0.89% on VDD and 0.86% on VSS (6.25 and
-6.00 mV), against 2.4%, which is the limit of 3% at 1.25 times full load
-scaled to full load. The map is ``runs/ir_map.png`` (``make ir-map``, from the
-whole sign-off run's grid analysis), with the bumps fed as their pad
-footprints on the M9 straps. Scaled to 1.25 times full load the block's own
-drop is about 1.1%, which leaves about 1.9% of the supply (13 mV at 0.7 V)
-for the package and the chip's grid above the bumps, since the drops add.
-The release runs' figures are in "Release 1.0" in runs/.
+The static drop at full load is 0.79% on VDD and 0.90% on VSS (5.53 and
+6.33 mV), against 2.4%, which is the limit of 3% at 1.25 times full load
+scaled to full load. Release 1.0's was 0.89% and 0.86%. The worst VSS pin is
+a clock leaf buffer at the end of a row beside lane 5's macro; the next are
+lane 7's macros' supply pins (0.87%). The map is ``runs/ir_map.png`` (``make
+ir-map``, from the whole sign-off run's grid analysis), with the bumps fed as
+their pad footprints on the M9 straps. Scaled to 1.25 times full load the
+block's own drop is about 1.13%, which leaves about 1.87% of the supply
+(13 mV at 0.7 V) for the package and the chip's grid above the bumps, since
+the drops add. The figures are in "Release 1.1" in runs/.
 
 Test
 ----
 
 - Sixteen scan chains, ``scan_in[n]`` to ``scan_out[n]``: chains 0 to 14 on
-  ``clk`` with 1,138 to 1,142 flops each, and chain 15 on ``apb_pclk`` with
+  ``clk`` with 1,138 to 1,141 flops each, and chain 15 on ``apb_pclk`` with
   100. The chains invert, because the kit's scan flop has only an inverted
   output. In shift both clocks run at 100 MHz with ``scan_en`` and
   ``test_mode`` high, and every scan port has 3 ns each way. The project's

@@ -840,54 +840,120 @@ an aspect of 2:1.
    * - starting utilization
      - 61.8% (62.3% with taps)
    * - lane band
-     - the south 84 um: each lane's two buffer macros stacked flush with the south core edge, lanes paired around a shared logic strip of 30.6 um
+     - the south 84.5 um: each lane's two buffer macros stacked flush with the south core edge, lanes paired around a shared logic strip of 30.6 um, the queue's three macros in the middle gap with a 15 um channel on each side
    * - macro orientation
-     - even lanes mirrored (MY), odd lanes not, so every lane's pins (left edge, M4) face its strip; queue macros in a column in the middle gap
+     - even lanes mirrored (MY), odd lanes not, so every lane's pins (left edge, M4) face its strip; queue macros in a column facing the gap's west channel
    * - north band
-     - the 62 um above the lane band, for the decoders, the APB unit in a 40 um column at the west end, and the logic that the placer adds (no unit is fenced)
+     - the 61.6 um above the lane band
    * - halos
      - 2 um around each macro, kept free of cells and rows, for pin access, taps and hold buffers
    * - pins
-     - ``lane_*`` on the south edge under each lane's strip, ``out_*`` on the north edge (port 0 west, port 1 east), APB, test, clocks and resets on the west edge
+     - ``lane_*`` on the south edge under each lane's half of its strip, ``out_*`` on the north edge over each port's output strip, APB, test pins and resets on the west edge, ``clk`` on the south edge in the gap's west channel
 
 Macros, pins, halos, rows and the M7 reservation are placed by the floorplan
-script. Standard cells are placed by the placer without fences or regions, so
-the units sit where timing and wire length put them, not where the first plan
-drew them. In the routed layout (the README's picture, ``make
-layout-picture``) decoder 0 fills the north-east of the north band and
-decoder 1 lies below it, reaching down into the strip of lanes 6 and 7. The
-row solvers, port gather 0 and the APB unit are in the north-west. Port
-gather 1 sits mostly in the strip of lanes 2 and 3, and the two output stages
-in the strips of lanes 0 and 1 and of lanes 6 and 7, far below their pins on
-the north edge. Part of the queue's logic stands north-west of its macro
-column. Every path meets timing with these positions (worst setup +14.3 ps,
-output ports +48.3 ps at sign-off), so we keep them. An earlier attempt to
-hold the APB registers in a region broke global routing ("Decoders' region
-density" in runs/), and fences for the other units were not tried.
+script. The standard cells are placed by the data flow: the placement script
+finds each unit's cells by hierarchical name and holds them to the unit's
+region during global placement (``PLACEMENT=regions``; release 1.0 left every
+cell to the placer and is built with the default, ``PLACEMENT=free``).
+Registers, clock gates and ties carry their unit in their names, the logic on
+a port's net takes that port's unit, and every other synthesized cell takes
+the unit of the nearest of these that it feeds (or, failing that, that feed
+it), the one with the most pins where several reach it at the same depth.
 
-After placement the lane band is 56.1% full and the 40 um column at the west
-end of the north band, where the APB registers sit, 61.3%. The decoders'
-region (the rest of the north band) is planned at 60.6% or less.
+Placement by the data flow
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The region's density stands for routing and timing. The decoders are
-XOR-dense, lose a third of M7 to the reserved stripes, and hold the
-key-equation loop, so we first planned the region at 60%. The placer spreads
-cells to one density over the core and the whole design needs about 59% of
-the rows, so the region came to 60.6%, and region, blockage and padding
-changes brought it lower only at a cost in timing margin. The routed layout at
-60.6% (the layout of the third whole sign-off run) measures what the density
-was to protect:
+Rows are measured on the floorplan (boxes in um, snapped to the site and row
+grid). The growth from the synthesized area to placement is taken from
+release 1.0, 1.12 times, and gives each region's planned density; the
+ceiling that the floorplan check holds is that, rounded up alike for the
+units of a kind, with every cell counted.
 
-- Global routing left 6 gcell edges over capacity, all in the lane band
-  (y = 41 to 43 um), and none in the decoders' region.
-- The router finished with no violation.
-- Every path in the region meets setup at the slow corner with at least
-  +14.3 ps at sign-off, where the block's worst path is an output port's
-  input. The flow's own final report has the key-equation loop at +11.2 ps.
+.. list-table::
+   :header-rows: 1
 
-We therefore plan the region at the 60.6% that this layout shows to route and
-to meet timing, and the floorplan check holds it there. A netlist that fills
-the region further needs the same evidence again.
+   * - unit
+     - region
+     - rows, um2
+     - synthesized, um2
+     - planned
+     - ceiling
+   * - output stage of port p
+     - a strip 4.05 um deep, 1.08 um below the north core edge, 104 um wide, centred over the port's two lane strips (port 0 x 32.2 to 136.1, port 1 x 181.4 to 285.4)
+     - 421
+     - 260, 262
+     - 69.1%, 69.6%
+     - 70%
+   * - APB unit and BIST, the APB reset synchronizer, the core reset synchronizer's first two stages
+     - the west 30 um of the north band (x 3.2 to 32.2), up to the output strips
+     - 1,712
+     - 1,014
+     - 66.3%
+     - 67%
+   * - decoder d with its row solver
+     - the north band east of the APB column and under the output strips, less the gathers' boxes, split at x = 164.0 um where both have equal rows (decoder 0 west, decoder 1 east)
+     - 6,392, 6,388
+     - 3,899, 3,892
+     - 68.3%, 68.2%
+     - 69%
+   * - port gather p
+     - the middle 8.6 um of its two lane strips, and the bottom 11.9 um of the north band above them
+     - 2,323, 2,477
+     - 1,434, 1,431
+     - 69.1%, 64.7%
+     - 70%
+   * - lane n
+     - a 9 um column beside its own two macros, whose pins run their whole height
+     - 748
+     - 425 to 446
+     - 63.7% to 66.8%
+     - 68%
+   * - queue logic, the core reset synchronizer's last stage
+     - the west channel of the gap, by the macros' pins
+     - 915
+     - 464
+     - 56.8%
+     - 60%
+
+The regions hold 27,032 um2 of rows and 16,097 um2 of synthesized cells
+(18,029 um2 planned at placement, 66.7%). The core is 61.8% full with the
+macros, and the cells that belong to no unit (port, repair, tree and hold
+buffers, 16% of release 1.0's cells) need room too. The regions therefore
+hold global placement only: they are removed before the first legalization,
+so that these cells take free sites next to their loads in any region, and a
+border of 1.08 um inside each pin edge and the gap's east channel (930 um2,
+under a soft blockage) belong to no unit. Every region but the queue's is
+planned above release 1.0's fullest, the decoders' region at 60.6%, because
+the total leaves nothing to spare: held to 60.6%, the decoders would push the
+lanes and gathers over 70%. The choices behind the plan, each tried in a
+routed layout ("Placement by regions" in runs/):
+
+- Each lane keeps its outer syndrome accumulators, and the queue its channel.
+  A queue region in the north band took rows from the decoders and a channel
+  joined to a box above it crowded the 11 um neck between them; the lanes'
+  vectors (1,536 wires) cross the macros on M6 instead.
+- Each gather takes the middle of its strips, where the lanes' read data lie,
+  and a box above them for the rest; a gather all in the north band crowded
+  the band's lower edge.
+- The output strips are 4.05 um deep, and each port's pins are placed again
+  over its strip once global placement has put the stage's registers, so that
+  no output pin is more than 52 um from a register of its own, nor a control
+  register (the read select, the valid) more than 108 um from a pin it serves.
+
+At placement (flow of commit 268e453) every region is within its ceiling:
+decoders 63.7% and 63.4%, gathers 64.4% and 60.3%, lanes 61.9% to 66.5%, APB
+column 60.6%, output strips 60.2% and 60.6%, queue 56.5%, with 93 to 99.9% of
+each unit's cells inside its region. ``make check-floorplan`` holds these,
+the reach of the output pins, and reports the router's congestion by region.
+
+The plan asks that a region planned above release 1.0's fullest be proven by
+a routed trial, with no gcell edge over capacity and final-stage timing no
+worse than release 1.0's. The layout routes with no router violation and
+meets every sign-off check, but its global route leaves gcell edges over
+capacity (257 at the first global route, most in the queue's channel and over
+the macros' pin edges, 57 in decoder 0's region) and the flow's own final
+setup is +6.9 ps against +11.2 ps, so the plan is not proven by that test and
+stands open.
 
 Routing, grid and drop
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -911,14 +977,22 @@ Routing, grid and drop
 Clocking
 ~~~~~~~~
 
-- ``clk`` enters on the west edge. Its tree is built from SLVT buffers, with
-  each root clock gate at its region's clock entry fed by an ungated trunk,
-  and each SRAM on a clock buffer of its own hung from the register tree.
-  After the tree the latency to the registers is 324 to 354 ps with 30 ps of
-  skew (``make ci``, RTL at freeze).
+- ``clk`` enters the south edge in the gap's west channel (x = 138.3 um), by
+  the die's middle. On one placement, a tree built from there clocked the
+  output ports' registers 20.8 ps earlier on average than one built from the
+  west edge, and spread the macros' clock pins over 77.4 ps in place of
+  95.3 ps (slow corner). Release 1.0's ``clk`` entered the west edge.
+- Its tree is built from SLVT buffers, with each root clock gate at its
+  region's clock entry fed by an ungated trunk, and each SRAM on a clock
+  buffer of its own hung from the register tree. After the tree the latency
+  to the registers is 291 to 315 ps with 24 ps of skew (slow corner).
 - The port budgets count from the mean clock arrival at the registers, so a
   root gate is clocked about 200 to 280 ps before its registers. Every gate's
   enable therefore comes from a flop on the ungated clock.
+- Every repair of the layout holds the port budgets 35 ps tighter than the
+  SDC gives them: the flow times a port path with the reconvergence credit of
+  the block's own tree, which a parent timing the block from its model does
+  not give, and release 1.0's output ports missed by 9.5 ps from there.
 - ``apb_pclk`` has its own small tree (93 to 97 ps).
 
 RTL freeze

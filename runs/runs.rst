@@ -146,3 +146,66 @@ reached, with its share of the core.
      - 0
      - 30,319 (70%)
      - "Release 1.0" (DEF byte for byte that of the freeze's runs)
+   * - placement by regions, regions held through the whole flow
+     - placement
+     - -332.6
+     - -131,882.6
+     - 21.1
+     - not routed
+     - not routed
+     - not kept
+     - "Placement by regions"
+   * - regions held through global placement only, units by vote, reset synchronizer at the middle
+     - final
+     - -26.2 (``rst_n`` recovery)
+     - -52.5
+     - 10.7
+     - 157 on 160 edges
+     - 0
+     - not kept
+     - "Placement by regions"
+   * - queue's region in the channel and the north band over the gap
+     - final
+     - +7.8
+     - 0.0
+     - 11.3
+     - 789 on 873 edges
+     - 0
+     - not kept
+     - "Placement by regions"
+   * - lanes' accumulators with the queue, channel and a 120 x 20 um box
+     - final
+     - +3.7
+     - 0.0
+     - 10.3
+     - 273 on 282 edges
+     - 0
+     - not kept
+     - "Placement by regions"
+   * - queue in its channel, port margin on the outputs, ECO leakage limit 20
+     - final
+     - +8.0
+     - 0.0
+     - 10.5
+     - 170 on 177 edges
+     - 0
+     - not kept
+     - "Placement by regions"
+   * - port margin on all core and scan ports, repair at 40% of area per 1% of period, clk in the gap
+     - final
+     - +8.4
+     - 0.0
+     - 6.9
+     - 257 on 284 edges
+     - 0
+     - not kept
+     - "Placement by regions"
+   * - release 1.1 layout: ECO pads out_tready's hold on the budgets as written, hold margin 4 ps (commit 268e453)
+     - final
+     - +6.9
+     - 0.0
+     - 11.2
+     - 257 on 284 edges
+     - 0
+     - 30,623 (71%)
+     - "Placement by regions", "Release 1.1"
