@@ -6,7 +6,7 @@ two copies, each serving eight flash channels. Ports, registers and their
 behaviour are in "Sakaraha-ECC interface", resets and clocking in
 "Sakaraha-ECC specification", section Clocks, resets and modes.
 
-Release 1.1 is commit RELEASE_COMMIT, the frozen RTL (commit cdbafa7) laid out again with
+Release 1.1 is commit f96185c, the frozen RTL (commit cdbafa7) laid out again with
 every unit held to a region by the data flow ("Release 1.1" and "Placement
 by regions" in runs/). Release 1.0 (commit 9f9702d) is rebuilt from its own
 commit with ``make signoff``. Every view below is rebuilt by make from a

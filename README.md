@@ -26,7 +26,7 @@ come from the whole run of release 1.1 (`runs/release_1_1.rst`).
 
 ## Release 1.1
 
-Release 1.1 is commit RELEASE_COMMIT. It lays the frozen RTL (commit cdbafa7) out
+Release 1.1 is commit f96185c. It lays the frozen RTL (commit cdbafa7) out
 again with every unit held to a region by the data flow: the output stages
 under their pins on the north edge, the decoders in the north band, each lane
 beside its macros, each gather between its lanes and its output stage, the
