@@ -152,12 +152,22 @@ Static drop
 The drop on VDD fell and the drop on VSS rose. The worst VSS pin is a clock
 leaf buffer, ``clkbuf_leaf_10__018398_``, at the end of a row beside lane 5's
 macro at (213.8, 14.0) um, with 6.33 mV; the next are the cells around it and
-lane 7's macros' supply pins (6.06 mV, 0.866%). The goal, release 1.0's
+lane 7's lower macro's supply pins (6.06 mV, 0.866%). Release 1.0's worst VSS
+pin was of the same kind, a leaf buffer at a row's end by the queue's channel
+(6.01 mV), with lane 7's macro pins next (5.97 mV). The goal, release 1.0's
 0.893% on its worst rail, fails, and so does the own map's ceiling of 0.858%
-on VSS. No layout change aimed at the drop was tried in this release: the
-buffer could be moved off the row's end by an ECO, but lane 7's macro pins
-would still stand above release 1.0's VSS figure. It stays open in
-``tb/pending``.
+on VSS. It stays open in ``tb/pending``.
+
+One attempt followed the run, on a copy of the build: a scripted ECO on the
+routed database (``irfix``, in a scratch folder, not in the flow) moved that
+buffer 6 um off the row's end, legalized it with every other cell locked, and
+routed its two nets again (no router violation; the flow's final setup and
+hold stayed +6.9 and +11.2 ps). ``signoff run --only ir`` on that layout read
+0.865% on VSS, at lane 7's macro pin, and 0.790% on VDD: it meets the goal on
+the worst rail but not the VSS ceiling of 0.858%, which lane 7's column of
+cells beside that macro (62.5% full) holds up. It is not in this release,
+because its own whole sign-off run did not fit in the session; the flow's ECO
+stage would take it as a scripted step.
 
 Release run
 -----------
