@@ -949,7 +949,7 @@ the reach of the output pins, and reports the router's congestion by region.
 The plan asks that a region planned above release 1.0's fullest be proven by
 a routed trial, with no gcell edge over capacity and final-stage timing no
 worse than release 1.0's. The layout routes with no router violation and
-meets every sign-off check, but its global route leaves gcell edges over
+meets every sign-off timing check, but its global route leaves gcell edges over
 capacity (257 at the first global route, most in the queue's channel and over
 the macros' pin edges, 57 in decoder 0's region) and the flow's own final
 setup is +6.9 ps against +11.2 ps, so the plan is not proven by that test and
@@ -972,7 +972,9 @@ Routing, grid and drop
   was estimated at 2.7% for such a density, and the pad footprint at about
   1.3%. The first whole sign-off measured 0.70% on the worst rail at the mean
   power of the whole workload run; the third, on the layout of the frozen RTL
-  and at the workload's full-load phase, 0.89%.
+  and at the workload's full-load phase, 0.89%. Release 1.1's placement by
+  regions reads 0.79% on VDD and 0.90% on VSS, whose worst pin is a clock
+  leaf buffer at the end of a row beside a lane macro.
 
 Clocking
 ~~~~~~~~
