@@ -172,4 +172,22 @@ stage would take it as a scripted step.
 Release run
 -----------
 
-Not run yet at this record's commit.
+``signoff run signoff/sakaraha_ecc.toml --release -j 4 --out
+build/signoff/release`` ran on the same build in the same clone, checked out
+at commit a5ce854 (the release commit with its name in the documents), in
+90 min 10 s. It fails on the one open item, which a release may not leave
+open, and matches the record of the whole run in every figure:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 3824 s
+           note: control: set aside by rule, without proof, and redrawn: 95. Each changes only a RAM's idle pins, unused reads or order of words, or scan mode
+   FAIL  goals        5 of 6 items passed, 0 s
+           fail ir_drop_pct: 0.90371 (at most 0.89329) [open: static drop at full load 0.904% on VSS ...]
+   PASS  faults       10 of 10 items passed, 1568 s
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF FAIL sakaraha_ecc (not signed off): 30 passed; failed: goals; not applicable: frozen, antenna, levels
+
+Under the release bars the mutant check counts the main bench alone: 100%
+of the mutants and 95% of the control mutants (mutant 109 survives there, as
+in release 1.0).

@@ -40,7 +40,10 @@ Its whole sign-off ran as `make signoff` from a clean clone of commit
 `SIGNOFF FAIL sakaraha_ecc: 29 passed; failed: goals`, the one failure being
 the static drop on VSS (0.904% against release 1.0's 0.893%), which
 `tb/pending` lists. The release commit drops the selecting variable and
-rebuilds the same final DEF byte for byte (`runs/release_1_1.rst`).
+rebuilds the same final DEF byte for byte. The release run
+(`signoff run signoff/sakaraha_ecc.toml --release`) on the same build gave
+`SIGNOFF FAIL sakaraha_ecc: 30 passed; failed: goals`, on the same open
+item, with the record matched in all 23 figures (`runs/release_1_1.rst`).
 
 Release 1.0 stays at commit 9f9702d and is rebuilt from a clean checkout of
 that commit with `make signoff` ("Release 1.0" in runs/).
@@ -95,7 +98,8 @@ Known weaknesses, listed with their runs in the documents:
 Figures name their source: **M** is the whole sign-off run of `make
 signoff` on release 1.1's layout (commit 268e453 with the placement by
 regions), **O** the project's own scripts in the same `make signoff`, **F**
-the flow's own reports of that build (all in `runs/release_1_1.rst`).
+the flow's own reports of that build, and **R** the release run on the same
+build (all in `runs/release_1_1.rst`).
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -123,9 +127,9 @@ the flow's own reports of that build (all in `runs/release_1_1.rst`).
 | scan chains | 16 | 15 on clk at 1,138 to 1,141 flops, 1 on apb_pclk; shift simulation passes | F, O |
 | BIST on the final netlist | pass | passes in gate-level simulation | M |
 | line and branch coverage | 90% | 99.6%, 99.6% | M |
-| mutants caught | 85%, control 70% | 100%, 100% with the probe build; control 95% by the main bench alone, which binds at a release | M |
-| planted faults | each caught | 10 of 10 | M |
-| committed LEF and Liberty | equal to the rebuilt views | 4 of 4 | M |
+| mutants caught | 85%, control 70% | 100%, 100% with the probe build; control 95% by the main bench alone, which binds at a release | M, R |
+| planted faults | each caught | 10 of 10 | M, R |
+| committed LEF and Liberty | equal to the rebuilt views | 4 of 4 | M, R |
 | timing models against the flat block | within 5 ps | within 0.53 ps at every corner | O |
 
 ## Layout of the repository
