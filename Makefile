@@ -69,7 +69,7 @@ $(FLOW)/floorplan/$(DESIGN).odb: $(NETLIST) $(FLOW_COMMON) flow/$(DESIGN)/floorp
 	mkdir -p $(@D)
 	$(FLOW_ENV) $(LAYOUT) flow/$(DESIGN)/floorplan.tcl > $(@D)/floorplan.log 2>&1 || (tail -20 $(@D)/floorplan.log; exit 1)
 
-$(FLOW)/pdn/$(DESIGN).odb: $(FLOW)/floorplan/$(DESIGN).odb flow/$(DESIGN)/setup.tcl flow/$(DESIGN)/pdn.tcl
+$(FLOW)/pdn/$(DESIGN).odb: $(FLOW)/floorplan/$(DESIGN).odb flow/$(DESIGN)/setup.tcl flow/$(DESIGN)/pdn.tcl flow/$(DESIGN)/grid.tcl
 	mkdir -p $(@D)
 	$(FLOW_ENV) $(LAYOUT) flow/$(DESIGN)/pdn.tcl > $(@D)/pdn.log 2>&1 || (tail -20 $(@D)/pdn.log; exit 1)
 
@@ -89,7 +89,8 @@ $(FLOW)/route/$(DESIGN).odb: $(FLOW)/clock/$(DESIGN).odb $(FLOW_COMMON) flow/$(D
 	$(FLOW_ENV) $(LAYOUT) flow/$(DESIGN)/route.tcl > $(@D)/route.log 2>&1 || (tail -20 $(@D)/route.log; exit 1)
 	head -3 $(@D)/timing.rpt
 
-$(FLOW)/eco/$(DESIGN).odb: $(FLOW)/route/$(DESIGN).odb $(FLOW_COMMON) flow/$(DESIGN)/eco.tcl
+$(FLOW)/eco/$(DESIGN).odb: $(FLOW)/route/$(DESIGN).odb $(FLOW_COMMON) flow/$(DESIGN)/eco.tcl flow/$(DESIGN)/grid.tcl \
+		flow/$(DESIGN)/rails.tcl
 	mkdir -p $(@D)
 	$(FLOW_ENV) $(LAYOUT) flow/$(DESIGN)/eco.tcl > $(@D)/eco.log 2>&1 || (tail -20 $(@D)/eco.log; exit 1)
 	head -3 $(@D)/before.rpt $(@D)/timing.rpt

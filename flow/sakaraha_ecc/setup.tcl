@@ -79,6 +79,8 @@ set min_clock_layer M4
 # POWER
 set bump_pitch 50.0                ;# per rail
 set bump_pad 16.0                  ;# pad footprint fed as several points
+set core_strap_pitch 2.16          ;# M5 straps of each supply over the rows
+set macro_strap_pitch 1.08         ;# M5 straps of each supply over a macro's M4 rails
 
 # PLACEMENT
 set place_density 0.60
