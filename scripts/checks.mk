@@ -77,7 +77,7 @@ reset-xcheck:
 		test $$status -eq 0 && grep -qx "RESET XCHECK PASS" $(RESET_XCHECK_LOG)
 
 # UTILIZATION, VT MIX AND CLOCK GATING
-own-figures: $(CHECK_DB) scripts/own_figures.tcl
+own-figures: $(CHECK_DB) scripts/own_figures.tcl flow/$(DESIGN)/rails.tcl
 	mkdir -p $(dir $(FIGURES))
 	FIGURES_DB=$(CHECK_DB) FIGURES_OUT=$(FIGURES) $(LAYOUT) scripts/own_figures.tcl > $(FIGURES:.txt=.log) 2>&1; \
 		status=$$?; grep -E "^(FIGURE|OWN FIGURES|core)" $(FIGURES:.txt=.log); exit $$status

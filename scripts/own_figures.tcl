@@ -82,6 +82,13 @@ foreach inst $flops {
 set slvt_pct [expr {100.0 * $slvt / $cells}]
 set gated_pct [expr {100.0 * $behind_gate / [llength $flops]}]
 
+# CLOCK CELLS AT ROW ENDS
+# The flow keeps every cell that drives a clock net within half a strap pitch
+# of an M5 strap of each supply, as inside the core (rails.tcl says why).
+source flow/sakaraha_ecc/rails.tcl
+set row_end_boxes [row_ends $block [expr {round($core_strap_pitch / 2.0 * $dbu)}]]
+set stragglers [clock_cells_at_row_ends $block $row_end_boxes]
+
 # FIGURES
 set lines [list \
     [format "FIGURE utilization_pct %.1f" $utilization] \
@@ -90,9 +97,11 @@ set lines [list \
     [format "FIGURE slvt_share_pct %.1f" $slvt_pct] \
     [format "FIGURE flops %d" [llength $flops]] \
     [format "FIGURE gated_flops %d" $behind_gate] \
-    [format "FIGURE gated_flop_share_pct %.1f" $gated_pct]]
+    [format "FIGURE gated_flop_share_pct %.1f" $gated_pct] \
+    [format "FIGURE row_ends %d" [llength $row_end_boxes]] \
+    [format "FIGURE clock_cells_at_row_ends %d" [llength $stragglers]]]
 set fd [open $figures_file w]
-puts $fd "# From $::env(FIGURES_DB): cells and macros with taps over the core; SLVT share and gated flops of the logic cells"
+puts $fd "# From $::env(FIGURES_DB): cells and macros with taps over the core; SLVT share and gated flops of the logic cells; clock cells at row ends"
 puts $fd [join $lines \n]
 close $fd
 puts [join $lines \n]
@@ -106,6 +115,11 @@ if {$slvt_pct > 28.0} {
 }
 if {$gated_pct < 90.0} {
     puts [format "OWN FIGURES FAIL: %.1f%% of flops are behind a clock gate, below 90%%" $gated_pct]
+    set failed 1
+}
+if {[llength $stragglers] > 0} {
+    set names [lmap pair [lrange $stragglers 0 4] { [lindex $pair 0] getName }]
+    puts [format "OWN FIGURES FAIL: %d clock cells at row ends beyond the straps' reach (%s)" [llength $stragglers] [join $names {, }]]
     set failed 1
 }
 if {$failed} {
