@@ -6,15 +6,31 @@ two copies, each serving eight flash channels. Ports, registers and their
 behaviour are in "Sakaraha-ECC interface", resets and clocking in
 "Sakaraha-ECC specification", section Clocks, resets and modes.
 
-Release 1.1 is commit f96185c, the frozen RTL (commit cdbafa7) laid out again with
-every unit held to a region by the data flow ("Release 1.1" and "Placement
-by regions" in runs/). Release 1.0 (commit 9f9702d) is rebuilt from its own
-commit with ``make signoff``. Every view below is rebuilt by make from a
-clean checkout. The final DEF and the views committed in ``views/`` were seen
-to rebuild byte for byte the same.
+Release 1.2 is commit 1127e0a: release 1.1's layout (commit f96185c, the
+frozen RTL of commit cdbafa7 with every unit held to a region by the data
+flow) with a supply ECO on the routed database ("Static drop by ECO" in
+runs/). Release 1.1 (commit f96185c) and release 1.0 (commit 9f9702d) are
+each rebuilt from their own commit with ``make signoff``. Every view below is
+rebuilt by make from a clean checkout, and the views committed in
+``views/`` matched the whole run's rebuilt views.
 
-Changes from 1.0
+Changes from 1.1
 ----------------
+
+- The M5 straps over the 19 macros stand at 1.08 um in place of 2.16 um,
+  and 170 clock cells moved a few microns inward from row ends that lay
+  beyond the straps' reach. 688 signal nets that the new straps crossed were
+  routed again; the placement, the clock tree and every other wire are
+  release 1.1's.
+- The static drop at full load fell from 0.79% to 0.73% on VDD and from
+  0.90% to 0.78% on VSS, below release 1.0's on both rails, so the parent
+  keeps a larger share of the drop budget (below).
+- The abstract is unchanged: the new straps are M5 inside the block, under
+  its whole-die obstructions. The three timing models are new, since the
+  rerouted nets and the ECO's repair changed some arcs by a few picoseconds.
+
+Changes from 1.0 to 1.1
+-----------------------
 
 - The standard cells are placed by units ("Sakaraha-ECC specification",
   Floorplan): the output stages along the north edge under their pins, the

@@ -963,7 +963,18 @@ Routing, grid and drop
   8.3 um. The stripes are M7 routing blockages.
 - The grid has M1 and M2 rails, M5 and M6 straps (also over the macros, whose
   supply pins are on M4), via stacks through M7 placed only between the
-  reserved stripes, and an M8 and M9 mesh of 1.6 um straps.
+  reserved stripes, and an M8 and M9 mesh of 1.6 um straps. The M5 straps
+  stand at a pitch of 2.16 um over the core and 1.08 um over the macros: a
+  lane buffer's macro draws the most current of any instance, and reaches
+  the M6 straps through its M5 straps alone. The grid stage builds the core
+  pitch everywhere, and the ECO stage builds the grid again on the routed
+  database with the macros' pitch halved, routing again the signal wires
+  that the new straps cross ("Static drop by ECO" in runs/).
+- A row's cells draw their supply along the M1 and M2 rails from the M5
+  straps that cross the row. No clock cell stands further than half the
+  core's strap pitch beyond the outermost strap of either supply in its
+  row: the ECO stage moves such cells inward, and the own figures fail on
+  any.
 - VDD and VSS bumps sit on M9 at 50 um pitch per rail (36 of each), each fed
   as a 16 um pad footprint through up to eight points on the straps under it.
 - The drop is judged at 1.25 times full-load power against 3%, so the block
@@ -973,8 +984,10 @@ Routing, grid and drop
   1.3%. The first whole sign-off measured 0.70% on the worst rail at the mean
   power of the whole workload run; the third, on the layout of the frozen RTL
   and at the workload's full-load phase, 0.89%. Release 1.1's placement by
-  regions reads 0.79% on VDD and 0.90% on VSS, whose worst pin is a clock
-  leaf buffer at the end of a row beside a lane macro.
+  regions read 0.79% on VDD and 0.90% on VSS, whose worst pin was a clock
+  leaf buffer at the end of a row beside a lane macro. With the ECO's grid
+  (release 1.2) it reads 0.73% on VDD and 0.78% on VSS, the worst pins on
+  both rails being lane 7's lower buffer macro's.
 
 Clocking
 ~~~~~~~~

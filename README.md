@@ -50,15 +50,14 @@ that commit with `make signoff` ("Release 1.0" in runs/).
 
 ## Status
 
-Release 1.1 is **not signed off**: two items stand open in `tb/pending`.
+Release 1.2 (commit 1127e0a: release 1.1's layout with a supply ECO, "Static
+drop by ECO" in runs/) is **signed off**: its whole run, `make signoff
+SIGNOFF_FLAGS=--record` from a clean clone of 1127e0a, gave `SIGNOFF PASS
+sakaraha_ecc: 30 passed`, and every own script passed. The static drop is
+0.73% on VDD and 0.78% on VSS. No release run (`--release`) was made on it.
+The table below still gives release 1.1's figures except where this run is
+named. One item stays open in `tb/pending`:
 
-- The static drop at full load is 0.904% on VSS against the goal of release
-  1.0's 0.893% on its worst rail, and the own IR map's ceiling of 0.858% on
-  VSS fails with it; VDD fell to 0.790%. The worst pin is a clock leaf buffer
-  at the end of a row beside lane 5's macro. A trial ECO that moved it off
-  the row's end read 0.865% on VSS, which meets the worst-rail goal but not
-  the VSS figure; it is not in this release, for want of its own whole
-  sign-off run.
 - The plan's densities are not proven by its own test: every region but the
   queue's is planned above release 1.0's fullest (60.6%), and the routed
   layout leaves gcell edges over capacity in them (64 in the decoders', 35 in
