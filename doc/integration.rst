@@ -27,7 +27,18 @@ Changes from 1.1
   keeps a larger share of the drop budget (below).
 - The abstract is unchanged: the new straps are M5 inside the block, under
   its whole-die obstructions. The three timing models are new, since the
-  rerouted nets and the ECO's repair changed some arcs by a few picoseconds.
+  ECO moved clock cells and rerouted nets. Read against release 1.1's models
+  by ``scripts/model_changes.py`` (each arc at the least slew and load that
+  both tables reach), the input setup and hold arcs moved by a median of
+  about 3 ps at every corner (95% within 11 ps); the largest change is
+  ``lane_tdata[231]``, whose hold requirement grew by 30.8 ps at the slow
+  corner and 15.9 ps at the fast one, and whose setup requirement fell by
+  about as much (``git show f96185c:views/sakaraha_ecc_slow.lib`` gives the
+  older model). Clock to output moved by a median of 7.0 ps at the slow corner and
+  6.4 ps at the fast one (95% within 20.5 and 11.7 ps), and the clock's
+  insertion (``max_clock_tree_path``) by up to 18 ps at the slow corner.
+  Every port group still meets its budget from a parent's view
+  (``make check-model``).
 
 Changes from 1.0 to 1.1
 -----------------------
