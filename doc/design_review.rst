@@ -171,7 +171,7 @@ specification's floorplan, and each case is covered by the layout runs of
      - Output strips 10 um deep and a 40 um APB column leave the decoders 64 to 68% of the north band, 81% for decoder 0 with a split at the die's middle; the one layout with the decoders at 64% had lost 28 ps of setup.
      - high
      - Output strips 4.05 um deep, an APB column of 30 um, the decoders split where their rows are equal (x = 164.0 um). Planned at 68.3% by release 1.0's growth, they hold 63.7% and 63.4% at placement. Their key-equation loop is repaired with cells of up to 20 times the leakage at the ECO and twice the area per unit of period in every repair.
-     - ``make check-floorplan`` (densities against the ceilings); the routed layout meets sign-off setup at +14.5 ps, but 64 gcell edges in the decoders' regions are over capacity and the flow's final setup is +6.9 ps, so the routed trial does not prove the density (open in ``tb/pending``)
+     - ``make check-floorplan`` (densities against the ceilings); the routed layout meets sign-off setup at +14.5 ps (+15.6 ps in release 1.2), but 64 gcell edges in the decoders' regions are over capacity and the flow's final setup is +6.9 ps (+7.8 ps in release 1.2), so the routed trial does not prove the density (open in ``tb/pending``)
    * - T2
      - Lanes, gathers and the queue need about 62% of the lane band's rows, 70% in strips holding two lanes and half a gather, and release 1.0's six gcell edges over capacity were in this band at 56%.
      - medium
@@ -190,5 +190,5 @@ specification's floorplan, and each case is covered by the layout runs of
    * - T5
      - "IR within the limits" lets the block's drop grow to 1.3% and cut the parent's share of the budget from 1.9% to 1.4%.
      - low
-     - The static drop at full load is held at release 1.0's, 0.893% on VDD and 0.858% on VSS.
-     - the ``ir_drop_pct`` goal of the whole sign-off run and ``make ir-map`` (each rail's ceiling)
+     - The static drop at full load is held at release 1.0's, 0.893% on VDD and 0.858% on VSS. Release 1.1's layout missed it on VSS (0.904%), at a clock leaf buffer on a row end beyond the last M5 strap and at lane 7's lower macro; release 1.2 adds a supply ECO on the routed database: the macros' M5 straps at 1.08 um in place of 2.16 um, and clock cells moved off row ends beyond half a strap pitch ("Static drop by ECO" in runs/).
+     - the ``ir_drop_pct`` goal of the whole sign-off run and ``make ir-map`` (each rail's ceiling): release 1.2's whole run reads 0.73% on VDD and 0.78% on VSS; ``make own-figures`` fails on a clock cell at a row end beyond the straps' reach (seen failing on release 1.1's database with 170 such cells)

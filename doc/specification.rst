@@ -952,8 +952,8 @@ worse than release 1.0's. The layout routes with no router violation and
 meets every sign-off timing check, but its global route leaves gcell edges over
 capacity (257 at the first global route, most in the queue's channel and over
 the macros' pin edges, 57 in decoder 0's region) and the flow's own final
-setup is +6.9 ps against +11.2 ps, so the plan is not proven by that test and
-stands open.
+setup is +6.9 ps (+7.8 ps after release 1.2's supply ECO) against +11.2 ps,
+so the plan is not proven by that test and stands open.
 
 Routing, grid and drop
 ~~~~~~~~~~~~~~~~~~~~~~
