@@ -209,3 +209,12 @@ reached, with its share of the core.
      - 0
      - 30,623 (71%)
      - "Placement by regions", "Release 1.1"
+   * - release 1.2: release 1.1's layout with the supply ECO (macros' M5 straps at 1.08 um, 170 clock cells off row ends, 688 nets routed again), commit 1127e0a; the same figures from a clean clone of 61932b2
+     - final
+     - +7.8
+     - 0.0
+     - 11.2
+     - 257 on 284 edges (the routing stage is release 1.1's)
+     - 0
+     - 30,628 (71%)
+     - "Static drop by ECO", "Release 1.2"

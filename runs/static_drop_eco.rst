@@ -19,7 +19,9 @@ whole run's below. The scratch folders were on a build machine that has
 since been replaced and are not kept.
 
 - A lane buffer's macro draws the most current of any instance, about
-  6.6 mW each at full load in the sign-off power analysis. Its supply pins
+  6.6 mW each at full load in the sign-off grid analysis: 4.11 mW of Liberty
+  power at the workload's activity plus the 2.5 mW every-cycle figure that
+  the locked limits add to each such macro ("Release 1.2"). Its supply pins
   are M4 rails, which reach the core grid's M6 only through the macro
   grid's M5 straps, at the core's pitch of 2.16 um. Lane 7's lower macro's
   pins read 6.06 mV on VSS. Zeroing the power of every standard cell near
@@ -110,6 +112,7 @@ Against release 1.1's whole run:
 - partial load 17.7%, idle 2.9% of full load; full-load cell power within
   the bound of 42.532 mW (POWER FIGURES PASS).
 
-No release run (``--release``) was made on this layout: the whole run took
-the session's remaining time. The release commit changes only documents
-and the record.
+No release run (``--release``) was made on this layout in the session of
+this run, for lack of time. A later whole run from a clean clone of commit
+61932b2 on a new build machine gave the same figures, and the release run
+followed on that build ("Release 1.2").
