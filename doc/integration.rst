@@ -12,7 +12,8 @@ flow) with a supply ECO on the routed database ("Static drop by ECO" in
 runs/). Release 1.1 (commit f96185c) and release 1.0 (commit 9f9702d) are
 each rebuilt from their own commit with ``make signoff``. Every view below is
 rebuilt by make from a clean checkout, and the views committed in
-``views/`` matched the whole run's rebuilt views.
+``views/`` matched the whole run's rebuilt views. Release 1.2's whole
+sign-off and its release run both pass ("Release 1.2" in runs/).
 
 Changes from 1.1
 ----------------
@@ -116,7 +117,7 @@ against the clock, so the parent bounds the resets' assertion skew itself.
 ``make check-model`` times each model in a parent against the flat block on
 the same parasitics and constraints, group by group, and fails any group
 under 0 ps at the slow or fast corner. Every group agrees within 0.53 ps at
-all three corners, and every group meets its budget ("Release 1.1" in runs/).
+all three corners, and every group meets its budget ("Release 1.2" in runs/).
 Worst slacks from the models, in ps:
 
 .. list-table::
@@ -128,25 +129,25 @@ Worst slacks from the models, in ps:
      - fast setup
      - fast hold
    * - lane inputs
-     - 48.4
-     - 53.0
-     - 201.5
-     - 18.4
+     - 43.9
+     - 53.8
+     - 200.2
+     - 20.2
    * - lane outputs
-     - 33.4
-     - 55.7
-     - 139.7
-     - 29.5
+     - 34.1
+     - 50.9
+     - 141.7
+     - 28.4
    * - output-port inputs
-     - 12.8
-     - 75.1
-     - 179.9
-     - 24.7
+     - 13.3
+     - 69.1
+     - 184.7
+     - 22.6
    * - output-port outputs
-     - 27.4
-     - 42.2
-     - 149.0
-     - 15.2
+     - 24.8
+     - 52.9
+     - 150.4
+     - 20.7
    * - APB inputs
      - 1109.7
      - 38.4
@@ -158,19 +159,19 @@ Worst slacks from the models, in ps:
      - 2229.5
      - 54.6
    * - scan inputs
-     - 50.8
+     - 44.7
      - 68.2
-     - 211.0
+     - 208.8
      - 21.3
    * - scan outputs
-     - 60.1
-     - 58.0
-     - 186.3
-     - 20.3
+     - 60.5
+     - 55.8
+     - 187.9
+     - 19.9
    * - resets (recovery)
-     - 313.9
+     - 308.3
      - cut
-     - 340.7
+     - 339.0
      - cut
 
 These slacks count each budget from the clock edge at the port, moved by the
@@ -197,16 +198,16 @@ Clocks and resets
        - typical
        - fast
      * - ``clk``
-       - 306.6 ps
-       - 236.2 ps
-       - 198.4 ps
+       - 313.4 ps
+       - 241.8 ps
+       - 203.4 ps
      * - ``apb_pclk``
        - 88.0 ps
        - 65.8 ps
        - 53.8 ps
 
-  The port registers lie within 14.7 ps of the mean at the slow corner
-  (18.0 ps at the fast one), against 33.9 ps allowed. The project's clock
+  The port registers lie within 19.9 ps of the mean at the slow corner
+  (16.8 ps at the fast one), against 33.9 ps allowed. The project's clock
   report gives the arrivals at the input and output registers and at the
   macros ("Clock insertion and skew at the port registers and macros" in
   runs/).
@@ -256,31 +257,34 @@ without cell delays, so all of these are estimates.
      - limit
      - source
    * - full load: every lane at channel rate, six bad rows in every frame
-     - 42.4 mW (153.9 mW with the macros)
+     - 42.5 mW (154.0 mW with the macros)
      - 100%
      -
      - ``make power-figures``; sign-off ``power``
    * - partial load: two lanes at channel rate, clean frames
-     - 7.48 mW
-     - 17.6%
+     - 7.51 mW
+     - 17.7%
      - 35%
      - ``make power-figures``
    * - idle: lanes quiet, no macro enabled (0 of 19)
-     - 1.24 mW
+     - 1.25 mW
      - 2.9%
      - 15%
      - ``make power-figures``
 
-The static drop at full load is 0.79% on VDD and 0.90% on VSS (5.53 and
-6.33 mV), against 2.4%, which is the limit of 3% at 1.25 times full load
-scaled to full load. Release 1.0's was 0.89% and 0.86%. The worst VSS pin is
-a clock leaf buffer at the end of a row beside lane 5's macro; the next are
-lane 7's macros' supply pins (0.87%). The map is ``runs/ir_map.png`` (``make
-ir-map``, from the whole sign-off run's grid analysis), with the bumps fed as
-their pad footprints on the M9 straps. Scaled to 1.25 times full load the
-block's own drop is about 1.13%, which leaves about 1.87% of the supply
-(13 mV at 0.7 V) for the package and the chip's grid above the bumps, since
-the drops add. The figures are in "Release 1.1" in runs/.
+The static drop at full load is 0.73% on VDD and 0.78% on VSS (5.14 and
+5.44 mV), against 2.4%, which is the limit of 3% at 1.25 times full load
+scaled to full load. Release 1.1's was 0.79% and 0.90%, release 1.0's 0.89%
+and 0.86%. The worst pins on both rails are lane 7's lower buffer macro's
+supply pins. The map is ``runs/ir_map.png`` (``make ir-map``, from the whole
+sign-off run's grid analysis), with the bumps fed as their pad footprints on
+the M9 straps. Each macro's current counts its Liberty power at the
+workload's activity plus the specification's every-cycle figure (about
+6.6 mW for a lane buffer), so the drop is an estimate on the high side.
+Scaled to 1.25 times full load the block's own drop is about 0.97%, which
+leaves about 2.0% of the supply (14 mV at 0.7 V) for the package and the
+chip's grid above the bumps, since the drops add. The figures are in
+"Release 1.2" in runs/.
 
 Test
 ----
