@@ -114,11 +114,26 @@ proof pending:
    pass: hold_slack_fast 11.2
 
 Read by position from the same ``congestion.rpt`` (one entry a gcell edge
-over capacity, at the first global route): 262 of the 372 entries lie in
-the north band (y of 70 um and more), and 211 of those at x = 120 to 150 um,
-between y = 70.1 and 101.5 um, over the mouth of the queue's channel
-(x = 131 to 146 um): 126 vertical and 85 horizontal. How these split
-among the regions was not counted beyond the floorplan check's totals.
+over capacity, at the first global route; the lane band is the core's south
+84.5 um, up to y = 86.7 um): 302 of the 372 entries lie at x = 120 to
+150 um, around the queue's west channel (x = 131 to 146 um), 265 of them in
+the lane band and 37 in the north band just above it. The north band holds
+70 entries in all. 211 entries lie at x = 120 to 150 um between y = 70.1
+and 101.5 um (174 in the top of the lane band, 37 in the north band; 126
+vertical and 85 horizontal). How these split among the regions was not
+counted beyond the floorplan check's totals.
+
+The nets of those 211 entries (1,659 of them) were traced to the units they
+serve: each net followed through unnamed logic and buffers, breadth first, to
+the nearest cells whose names carry a unit, by a script run once on the
+routing stage's DEF and not kept in the project. Counting each net once for
+every entry it is listed in and for every unit it reaches: the queue's logic
+1,281, lane 2 938, lane 3 825, lane 5 551, lane 4 521, lane 1 402, decoder 0
+350, lane 6 271, lane 0 266, gather 0 190, lane 7 134, gather 1 130,
+decoder 1 96, and under 20 for each other unit. The crowd at the channel's mouth is therefore the queue's own
+logic and the four lanes beside the middle gap (2 to 5), more than the
+decoders, whose region begins above it. That is a lead for a fourth plan; it was
+not tried.
 
 Release run
 -----------

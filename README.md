@@ -69,12 +69,14 @@ pending:
   the gathers', 3 in the lanes'), though the router ends with no violation
   and every timing check meets its goal. Three plans each of the queue and
   of the gathers were routed ("Placement by regions" in runs/). The
-  congestion gathers at the mouth of the queue's channel: of the router's
-  372 entries in release 1.2's build, 262 lie in the north band and 211 of
-  those at x = 120 to 150 um, over the channel (x = 131 to 146 um). A trial
-  read the cause there: nets from the lane band to the queue climb into the
-  north band, because M6 over the lane macros is the only horizontal layer
-  ("Static drop by ECO" in runs/).
+  congestion gathers along the queue's west channel: of the router's 372
+  entries in release 1.2's build, 302 lie at x = 120 to 150 um, around the
+  channel (x = 131 to 146 um), 37 of them in the north band just above it.
+  A trial read the cause: nets from the lane band to the queue climb into
+  the north band, because M6 over the lane macros is the only horizontal
+  layer ("Static drop by ECO" in runs/). Traced to their units, the nets
+  there serve mostly the queue's logic and the four lanes beside the gap
+  ("Release 1.2" in runs/).
 
 Release 1.2 is released in spite of it because it serves the parent better
 than release 1.0: every port group meets its budget from a parent's view
