@@ -853,8 +853,9 @@ an aspect of 2:1.
 Macros, pins, halos, rows and the M7 reservation are placed by the floorplan
 script. The standard cells are placed by the data flow: the placement script
 finds each unit's cells by hierarchical name and holds them to the unit's
-region during global placement (``PLACEMENT=regions``; release 1.0 left every
-cell to the placer and is built with the default, ``PLACEMENT=free``).
+region during global placement. Release 1.0 left every cell to the placer;
+it is rebuilt from its own commit (9f9702d), since the make variable that
+chose between the two placements went at release 1.1.
 Registers, clock gates and ties carry their unit in their names, the logic on
 a port's net takes that port's unit, and every other synthesized cell takes
 the unit of the nearest of these that it feeds (or, failing that, that feed
