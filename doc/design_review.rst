@@ -171,7 +171,7 @@ specification's floorplan, and each case is covered by the layout runs of
      - Output strips 10 um deep and a 40 um APB column leave the decoders 64 to 68% of the north band, 81% for decoder 0 with a split at the die's middle; the one layout with the decoders at 64% had lost 28 ps of setup.
      - high
      - Output strips 4.05 um deep, an APB column of 30 um, the decoders split where their rows are equal (x = 164.0 um). Planned at 68.3% by release 1.0's growth, they hold 63.7% and 63.4% at placement. Their key-equation loop is repaired with cells of up to 20 times the leakage at the ECO and twice the area per unit of period in every repair.
-     - ``make check-floorplan`` (densities against the ceilings); the routed layout meets sign-off setup at +14.5 ps (+15.6 ps in release 1.2), but 64 gcell edges in the decoders' regions are over capacity and the flow's final setup is +6.9 ps (+7.8 ps in release 1.2), so the routed trial does not prove the density (open in ``tb/pending``)
+     - ``make check-floorplan`` (densities against the ceilings); the routed layout meets sign-off setup at +14.5 ps (+15.6 ps in release 1.2), but 64 gcell edges in the decoders' regions are over capacity and the flow's final setup is +6.9 ps (+7.8 ps in release 1.2), so the routed trial does not prove the density (open in ``tb/pending``); a fourth plan that kept placement out of the queue channel's north end left 32 such edges in the regions at best and lost 5 to 7 ps of the flow's final setup, so it was not adopted ("Placement by regions" in runs/)
    * - T2
      - Lanes, gathers and the queue need about 62% of the lane band's rows, 70% in strips holding two lanes and half a gather, and release 1.0's six gcell edges over capacity were in this band at 56%.
      - medium

@@ -955,6 +955,10 @@ capacity (257 at the first global route, most in the queue's channel and over
 the macros' pin edges, 57 in decoder 0's region) and the flow's own final
 setup is +6.9 ps (+7.8 ps after release 1.2's supply ECO) against +11.2 ps,
 so the plan is not proven by that test and stands open.
+A soft blockage over the queue channel's north end, where the lanes' vectors
+meet the queue's outputs, was tried as a fourth plan. It left 32 such edges
+in the regions at best and cost 5 to 7 ps of the flow's final setup,
+so it is not part of the floorplan.
 
 Routing, grid and drop
 ~~~~~~~~~~~~~~~~~~~~~~

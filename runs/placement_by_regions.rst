@@ -196,6 +196,98 @@ final setup (+6.9 ps) is below release 1.0's (+11.2 ps) while sign-off's
 (+14.5 ps) is above it. The trial therefore does not prove the planned
 densities by the plan's own test; this stands open in ``tb/pending``.
 
+The channel's mouth
+-------------------
+
+Release 1.2's router report was read once more, entry by entry, on the
+routing stage's database of a clean build of commit 61932b2 (a throwaway
+script, not kept). Decoder 0's 57 entries all lie at x = 130 to 150 um and
+within 15 um of the lane band's top edge, that is, at the north end of the
+queue's channel. Of the 1,258 net crossings that they list, about 700 are
+accumulator vectors from all eight lanes to the queue's select, about 90 are
+the queue's outputs to the decoders and 119 are decoder 0's own nets. The
+vectors for the queue's top macro run just under the band's top edge, and
+those that M6 over the macros cannot take climb over the macros into the
+north band, where decoder 0's cells fill the rows.
+
+The fourth plan keeps global placement out of the rows above the channel's
+north end with a soft blockage, as in the gap's east channel, so that repair
+and hold buffers may still stand there. Each trial below is the flow of
+commit bb2baa5 with the one change in the floorplan or grid script, from the
+same synthesized netlist, to the routing stage or on to the final stage.
+Four of them ran at seven threads beside another trial. Two of the changes
+ran at both seven and eight threads and gave the same figures at every stage.
+Entries are the routing stage's congestion report counted as ``make
+check-floorplan`` counts them. Every region but the queue's is planned above
+60.6%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change on release 1.2's flow
+     - edges over capacity, first global route / routing stage
+     - entries in regions above 60.6% (decoders, gathers, lanes)
+     - setup at the routing stage, ps
+     - flow's final setup / hold, ps
+   * - none (release 1.2)
+     - 257 / 402
+     - 102 (64, 35, 3)
+     - -14.4
+     - +7.8 / +11.2
+   * - M6 straps at a pitch of 8.64 um (was 4.32)
+     - 202 / 358
+     - 83 (58, 25, 0)
+     - -20.9
+     - not run
+   * - blockage 9.2 um deep over the channel and the queue's column (x = 130.8 to 156.1 um)
+     - 173 / 163
+     - 38 (8, 25, 5)
+     - -8.9
+     - +1.1 / +11.5
+   * - the same, 5.4 um deep
+     - 229 / 230
+     - 32 (22, 9, 1)
+     - -30.5
+     - +2.4 / +7.4
+   * - 9.2 um deep, from 11 um west of the channel to the east channel's east edge (x = 119.8 to 169.1 um)
+     - 126 / 69
+     - 32 (1, 29, 2)
+     - -20.2
+     - +1.8 / +11.2
+   * - the same, with the gathers' boxes 14.04 um deep (was 11.88)
+     - 244 / 296
+     - 112 (38, 72, 2)
+     - -6.3
+     - not run
+   * - the same as the wide blockage, with M6 straps at 8.64 um
+     - 81 / 57
+     - 38 (5, 31, 2)
+     - -24.6
+     - not run
+
+The blockage confirms the cause: the queue's channel went from 194 entries to
+between 2 and 90, and decoder 0's region from 57 to between 1 and 30. It does
+not clear the gathers' regions. With the gathers' boxes as planned, their
+entries (9 to 31) move between the north boxes and the tops of the strips
+from one trial to the next, where the same vectors cross on their way to
+the channel. Deeper gather boxes take rows
+from the decoders and made every region worse. The three trials run to the
+final stage lost 5 to 7 ps of the flow's final setup, with the worst path in
+the decoders' key-equation loop (``delta`` registers) in two of them and in
+gather 1 in the third. On
+the 5.4 um trial, sign-off's slack check alone (``signoff run --only slack``
+on its final database) read setup +7.9 ps and hold +11.2 ps, so that layout
+would miss the goal that holds setup at release 1.0's +14.3 ps.
+No trial reached zero in the regions, so the fourth plan was not adopted and
+release 1.2's layout stays. The best figure, 32 entries in the regions,
+stands in ``tb/pending`` with its cost.
+
+A plan that moved the first level of the queue's select out to the lanes
+would need another netlist. Each first-level gate of the synthesized select
+takes lanes from both halves of the die (lanes 3, 4 and 7 in 174 gates,
+lanes 1 and 5 in 165, lanes 0, 2 and 6 in 162), and the RTL and its netlist
+are frozen for this layout.
+
 Floorplan check on a bad input
 ------------------------------
 

@@ -132,8 +132,8 @@ every entry it is listed in and for every unit it reaches: the queue's logic
 350, lane 6 271, lane 0 266, gather 0 190, lane 7 134, gather 1 130,
 decoder 1 96, and under 20 for each other unit. The crowd at the channel's mouth is therefore the queue's own
 logic and the four lanes beside the middle gap (2 to 5), more than the
-decoders, whose region begins above it. That is a lead for a fourth plan; it was
-not tried.
+decoders, whose region begins above it. A fourth plan followed this lead
+("The channel's mouth" in "Placement by regions").
 
 Release run
 -----------

@@ -1,11 +1,12 @@
 Runs
 ====
 
-Every layout run of the full design, at 678 ps, eight threads. Slack is in ps
-at the slow corner and hold at the fast corner, on the flow's own parasitics:
-placement and global-route estimates up to routing, extraction with the kit's
-rules from the ECO stage on. Overflow counts the global-route gcell edges over
-capacity at the routing stage. Area is the cell area of the last stage
+Every layout run of the full design, at 678 ps and eight threads unless its
+record says otherwise. Slack is in ps at the slow corner and hold at the fast
+corner, on the flow's own parasitics: placement and global-route estimates up
+to routing, extraction with the kit's rules from the ECO stage on. Overflow
+is the routing stage's first global route, as tracks over the adjusted
+capacity on that many gcell edges. Area is the cell area of the last stage
 reached, with its share of the core.
 
 .. list-table::
@@ -160,7 +161,7 @@ reached, with its share of the core.
      - -26.2 (``rst_n`` recovery)
      - -52.5
      - 10.7
-     - 157 on 160 edges
+     - 160 on 157 edges
      - 0
      - not kept
      - "Placement by regions"
@@ -169,7 +170,7 @@ reached, with its share of the core.
      - +7.8
      - 0.0
      - 11.3
-     - 789 on 873 edges
+     - 873 on 789 edges
      - 0
      - not kept
      - "Placement by regions"
@@ -178,7 +179,7 @@ reached, with its share of the core.
      - +3.7
      - 0.0
      - 10.3
-     - 273 on 282 edges
+     - 282 on 273 edges
      - 0
      - not kept
      - "Placement by regions"
@@ -187,7 +188,7 @@ reached, with its share of the core.
      - +8.0
      - 0.0
      - 10.5
-     - 170 on 177 edges
+     - 177 on 170 edges
      - 0
      - not kept
      - "Placement by regions"
@@ -196,7 +197,7 @@ reached, with its share of the core.
      - +8.4
      - 0.0
      - 6.9
-     - 257 on 284 edges
+     - 284 on 257 edges
      - 0
      - not kept
      - "Placement by regions"
@@ -205,7 +206,7 @@ reached, with its share of the core.
      - +6.9
      - 0.0
      - 11.2
-     - 257 on 284 edges
+     - 284 on 257 edges
      - 0
      - 30,623 (71%)
      - "Placement by regions", "Release 1.1"
@@ -214,7 +215,61 @@ reached, with its share of the core.
      - +7.8
      - 0.0
      - 11.2
-     - 257 on 284 edges (the routing stage is release 1.1's)
+     - 284 on 257 edges (the routing stage is release 1.1's)
      - 0
      - 30,628 (71%)
      - "Static drop by ECO", "Release 1.2"
+   * - fourth plan, trial: release 1.2's flow with M6 straps at 8.64 um
+     - routing
+     - -20.9
+     - -164.1
+     - 1.5
+     - 214 on 202 edges
+     - 0
+     - 30,476 (70%)
+     - "Placement by regions"
+   * - fourth plan, trial: soft blockage 9.2 um deep over the queue's channel and column
+     - final
+     - +1.1
+     - 0.0
+     - 11.5
+     - 199 on 173 edges
+     - 0
+     - 30,587 (71%)
+     - "Placement by regions"
+   * - the same, 5.4 um deep (sign-off slack check: setup +7.9, hold +11.2)
+     - final
+     - +2.4
+     - 0.0
+     - 7.4
+     - 245 on 229 edges
+     - 0
+     - 30,604 (71%)
+     - "Placement by regions"
+   * - the blockage 9.2 um deep from 11 um west of the channel to the east channel's east edge
+     - final
+     - +1.8
+     - 0.0
+     - 11.2
+     - 126 on 126 edges
+     - 0
+     - 30,610 (71%)
+     - "Placement by regions"
+   * - the same, gathers' boxes 14.04 um deep
+     - routing
+     - -6.3
+     - -16.7
+     - 6.9
+     - 259 on 244 edges
+     - 0
+     - 30,561 (71%)
+     - "Placement by regions"
+   * - the wide blockage with M6 straps at 8.64 um
+     - routing
+     - -24.6
+     - -2,157.5
+     - 6.1
+     - 81 on 81 edges
+     - 0
+     - 30,761 (71%)
+     - "Placement by regions"

@@ -76,7 +76,13 @@ pending:
   the north band, because M6 over the lane macros is the only horizontal
   layer ("Static drop by ECO" in runs/). Traced to their units, the nets
   there serve mostly the queue's logic and the four lanes beside the gap
-  ("Release 1.2" in runs/).
+  ("Release 1.2" in runs/). A fourth plan kept global placement out of the
+  channel's north end with a soft blockage. Its five trials cut the entries
+  in the plan's regions from 102 to 32 at best, but none reached zero (the
+  gathers' regions kept 9 to 72), and the three run to the end lost 5 to
+  7 ps of the flow's final setup. Sign-off's slack check read +7.9 ps on one
+  of them, under the +14.3 ps goal, so the plan was not adopted ("Placement
+  by regions" in runs/).
 
 Release 1.2 is released in spite of it because it serves the parent better
 than release 1.0: every port group meets its budget from a parent's view
