@@ -193,9 +193,9 @@ The ASAP7 platform of OpenROAD-flow-scripts is read from `$FLOW_HOME`.
   runs inside the mutant and coverage checks; the layout half took about
   13 minutes and the mutant check bound both. With seven jobs for the
   function checks, CI passed in 987 s (16 min 27 s) at commit 37c399f, and
-  in 1,863 s (31 min) from a clean clone of commit 1127e0a and in 1,232 s
-  (20 min 32 s) from a clean clone of commit 2ba51d9, each with an empty
-  HOME.
+  in 1,863 s (31 min) from a clean clone of commit 1127e0a, in 1,232 s
+  (20 min 32 s) from a clean clone of commit 2ba51d9 and in 927 s (15 min
+  27 s) from a clean clone of commit c321518, each with an empty HOME.
 - `make signoff` rebuilds the level from a clean checkout to GDS and runs the
   whole sign-off and the project's own checks; `SIGNOFF_FLAGS=--record`
   renews `runs/signoff.csv`.
