@@ -34,7 +34,7 @@ test or run that covers it. Run names are those of the top-level testbench
    * - R4
      - Eight lanes finishing together overwrite vectors that wait for the queue, and the 192-bit entry leaves no room for tags.
      - medium
-     - A lane holds ``lane_tready`` low while its vector waits for a grant, and tags sit in a 64 x 5 flop array.
+     - A lane holds ``lane_tready`` low until the queue has taken its vector, and tags sit in a 64 x 5 flop array.
      - bench run ``test=saturate`` (lanes aligned, every frame in error, every frame checked)
    * - R5
      - A core reset in mid-frame misframes the rest of the frame, a synchronously reset ``lane_tready`` still completes a handshake on the reset edge, and the core's configuration falls back to defaults.
@@ -135,7 +135,7 @@ fail on the RTL were missing rules of the specification, which now states them.
    * - L6
      - A registered grant to a lone lane could repeat and queue its vector twice.
      - medium
-     - None needed: the lane withdraws ``syn_valid`` after its grant. Assertions now check both rules.
+     - None needed: the lane withdraws ``syn_valid`` after its grant (after its last beat since the vectors move in beats). Assertions now check both rules.
      - queue assertions in every bench run (they act in the four-state simulator only)
    * - L7
      - A runt ``rst_n`` pulse could leave the synchronized reset high for one cycle, too short for gated flops.
@@ -145,7 +145,7 @@ fail on the RTL were missing rules of the specification, which now states them.
    * - L8
      - The latency table's rows did not follow the pipelines.
      - low
-     - Rows re-derived from a traced frame: 34 cycles.
+     - Rows re-derived from a traced frame: 34 cycles (37 with the vectors in beats, U3).
      - bench run ``test=latency``
    * - L9
      - A snapshot write meeting a core reset could renew the snapshot and still end with an error.
@@ -192,3 +192,40 @@ specification's floorplan, and each case is covered by the layout runs of
      - low
      - The static drop at full load is held at release 1.0's, 0.893% on VDD and 0.858% on VSS. Release 1.1's layout missed it on VSS (0.904%), at a clock leaf buffer on a row end beyond the last M5 strap and at lane 7's lower macro; release 1.2 adds a supply ECO on the routed database: the macros' M5 straps at 1.08 um in place of 2.16 um, and clock cells moved off row ends beyond half a strap pitch ("Static drop by ECO" in runs/).
      - the ``ir_drop_pct`` goal of the whole sign-off run and ``make ir-map`` (each rail's ceiling): release 1.2's whole run reads 0.73% on VDD and 0.78% on VSS; ``make own-figures`` fails on a clock cell at a row end beyond the straps' reach (seen failing on release 1.1's database with 170 such cells)
+
+The change that moves the syndrome vectors from the lanes to the queue in
+64-bit beats was reviewed as a plan before its RTL was written (cases U1 to
+U4). The fixes are in the RTL, the specification, the interface note and the
+integration notes. The unit tests and the testbench's runs in the last column
+have been run on the RTL with the beats. The layout's and sign-off's items
+are marked where they stand.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - U1
+     - The queue is empty and the offer register busy when lane 6 is granted, and its beat 0 goes to ``u_mem0``. A decoder takes the offer in the same cycle. The pointers are still equal, so a bypass test made in every cycle sends beats 1 and 2 into the offer register, ``u_mem1`` and ``u_mem2`` are never written, and a decoder gets the older vector's S1 to S4 with lane 6's S5 to S12 under lane 6's tag.
+     - high
+     - The path is chosen once, when beat 0 is in the write register, and held for beats 1 and 2. From then until the write pointer steps, the queue counts as not empty.
+     - the queue's unit testbench, case "offer taken during a stored vector's beats" (the offer taken in each cycle from G-1 to G+4 around a stored vector's grant G, on both decoders), which fails on the fault ``queue_path_every_beat`` (the path decided again at every beat) with an entry split between two vectors; bench runs ``test=saturate`` and ``test=workload`` (every frame in error at full load) pass on the RTL
+   * - U2
+     - A beat register and a three-to-one select add about 34.5 um2 to each lane's strip of 748 um2 of rows, and raise the lanes' planned densities from 63.7 to 66.8% to 68.8 to 71.9%, over the 68% ceiling.
+     - medium
+     - No beat register in the lane, because the accumulators are flops already, so a lane grows by the select alone (about 11 um2). The lane band is to be planned again from the new synthesized areas, and the lanes join the routed proof.
+     - to be covered by ``make check-floorplan`` (each region's density against its ceiling) and by the routed proof (no gcell edge over capacity at the first global route in any region planned above 60.6%, the lanes' included); planned, not yet done
+   * - U3
+     - The worst setup path (``g_lane[7].u_lane.accum[2][4]`` to ``u_queue.u_mem0``, +15.6 ps) still starts in lane 7's strip, runs about 140 um and through the eight-way select, and each select output would also feed the three macros' write pins and three offer-register flops across at least 56 um of the macro column.
+     - medium
+     - A 64-bit write register beside the macros' write pins ends the long path at a flop. The latency rises by three cycles to 37 of the 40 allowed.
+     - ``decode_latency_cycles`` of bench run ``test=latency``: 37 on the RTL; setup at sign-off of at least +15.6 ps in a whole sign-off run, not yet run
+   * - U4
+     - All eight lanes end a frame in the same cycle. The k-th lane granted holds ``lane_tready`` low for about 8 + 3k cycles after its last beat (29 for the last) against 7 + k (14), and the queue grants one lane every three cycles, not one a cycle.
+     - low
+     - The interface note and the integration notes state the new stall and the order. A lane at channel rate has about 160 cycles of slack in each frame, so the frame interval holds.
+     - the queue's unit testbench, case "eight lanes in one cycle, a grant every three cycles" (round-robin order, a grant every three cycles, the last 21 cycles after the first), which fails on the fault ``queue_grant_every_cycle`` (a new lane granted every cycle); ``frame_interval_cycles`` of bench run ``test=saturate``: 41.36 on the RTL. The stall at the lane ports was not measured

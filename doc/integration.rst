@@ -15,6 +15,34 @@ rebuilt by make from a clean checkout, and the views committed in
 ``views/`` matched the whole run's rebuilt views. Release 1.2's whole
 sign-off and its release run both pass ("Release 1.2" in runs/).
 
+Changes from 1.2
+----------------
+
+Release 1.3 changes the RTL inside the block: each lane hands its outer
+syndrome vector to the queue in three beats of 64 bits, in place of one of
+192 bits, to relieve the congestion around the queue ("Sakaraha-ECC
+specification", RTL freeze). The ports, the registers and the port budgets
+are unchanged. A parent sees two changes:
+
+- At the end of an errored frame a lane holds ``lane_tready`` low until the
+  queue has taken its vector, and the queue now takes one every three cycles
+  in round-robin order, where release 1.2 took one a cycle. When all eight
+  lanes end a frame in the same cycle, the k-th lane taken (k = 0 to 7) holds
+  ``lane_tready`` low for about 8 + 3k cycles after its last beat, 29 for the
+  last, against 7 + k (14 for the last) in release 1.2. A sequencer at
+  channel rate gathers about 18 beats of data in those 29 cycles. A lane at
+  channel rate has about 160 cycles of slack in each frame, so the frame
+  interval holds.
+- The latency from a frame's last beat in to its first corrected row out is
+  planned at 37 cycles of the 40 allowed, against 34 measured on release 1.2.
+  The two extra beats and the queue's write register add the three cycles.
+
+The RTL with the beats has not yet been laid out or run through sign-off.
+Its timing, power and drop figures will come from those runs, so the views,
+timing models, clock, power and drop figures in the sections below are
+release 1.2's. The signed-off release remains 1.2 (commit 1127e0a) until
+release 1.3 passes a whole sign-off.
+
 Changes from 1.1
 ----------------
 

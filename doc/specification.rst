@@ -213,7 +213,7 @@ Units and hierarchy
    * - ``g_lane[n].u_lane``
      - ``ecc_lane``
      - 8
-     - input stream, framing, row assembly, inner syndrome, fold, three frame slots in its buffer, lane root gate
+     - input stream, framing, row assembly, inner syndrome, fold, outer syndromes to the queue in three beats, three frame slots in its buffer, lane root gate
    * - ``u_buf_lo``, ``u_buf_hi`` in each lane
      - ``sram_sp_256x64``
      - 2 a lane
@@ -221,7 +221,7 @@ Units and hierarchy
    * - ``u_queue``
      - ``ecc_syndrome_queue``
      - 1
-     - round-robin lane arbiter, 64-entry FIFO of 192-bit vectors, 64 x 5 tag array
+     - round-robin lane arbiter, 64-bit write register, 64-entry FIFO of 192-bit vectors, 64 x 5 tag array
    * - ``u_mem0`` to ``u_mem2`` in the queue
      - ``sram_2p_64x64``
      - 3
@@ -279,6 +279,11 @@ All internal signals below are on ``clk``. ``rst`` is the core reset from
 Lane to queue
 ~~~~~~~~~~~~~
 
+A lane hands its 192-bit outer syndrome vector to the queue in three beats of
+64 bits. Beat b carries vector bits 64b+63:64b (S_(4b+1) to S_(4b+4)), which is
+the slice that queue macro b stores. The lanes' data buses to the queue are
+therefore 512 wires in all.
+
 .. list-table::
    :header-rows: 1
 
@@ -289,29 +294,36 @@ Lane to queue
    * - ``syn_valid``
      - out
      - 1
-     - a vector waits for its grant; held until ``syn_grant``
+     - a vector waits or is in transfer; low from the cycle after beat 2 is taken
    * - ``syn_grant``
      - in
      - 1
-     - the queue takes the vector in this cycle
-   * - ``syn_vector``
+     - the queue takes the beat on ``syn_beat`` in this cycle; high for three consecutive cycles
+   * - ``syn_beat``
      - out
-     - 192
-     - S_k at bits 16k-1:16k-16
+     - 64
+     - beat 0 while the vector waits and in the first granted cycle, beats 1 and 2 in the next two cycles
    * - ``syn_slot``
      - out
      - 2
      - the frame's slot
 
-The lane holds ``lane_tready`` low from the end of a frame whose vector is not
-granted until the grant, so that the next frame's row 0 never folds into a
-vector that is still waiting.
+In the lane, a 64-bit three-to-one select on the accumulators' outputs,
+steered by a one-hot beat count, drives ``syn_beat``. The accumulators are
+flops already, so the lane has no beat register. The count steps on each
+granted cycle, and after beat 2 the lane drops ``syn_valid`` and releases its
+accumulators to the next frame.
 
-The lane withdraws ``syn_valid`` in the cycle after its grant. The arbiter
-leaves out only the lane that it grants in the current cycle, so a vector still
-offered one cycle later would be granted and written a second time. The queue
-asserts that every grant meets a ``syn_valid`` and that the granted lane's
-``syn_valid`` is low in the next cycle.
+The lane holds ``lane_tready`` low from the end of a frame whose vector has
+not been taken until beat 2 is taken, so that the next frame's row 0 never
+folds into a vector that is still waiting or in transfer.
+
+The queue grants one lane for three consecutive cycles and no other lane in
+those cycles. A vector still offered after its third granted cycle would
+be granted and written a second time, so ``syn_valid`` must be low in the
+cycle after beat 2 is taken. The queue asserts that every granted cycle meets
+a ``syn_valid``, that a grant lasts three cycles, and that the lane's
+``syn_valid`` is low in the cycle after its third.
 
 Queue to decoder
 ~~~~~~~~~~~~~~~~
@@ -342,7 +354,7 @@ one entry a cycle.
    * - ``dec_vector[d]``
      - out
      - 192
-     - as ``syn_vector``
+     - S_k at bits 16k-1:16k-16
    * - ``dec_lane[d]``, ``dec_slot[d]``
      - out
      - 3, 2
@@ -551,8 +563,8 @@ Lane
   it leaves the lane.
 - The row syndrome is folded into the twelve accumulators, one row a step.
 - After row 67 the clean test decides. A clean frame goes to the lane's frame
-  order as clean. An errored frame raises ``syn_valid`` and goes to the frame
-  order as errored.
+  order as clean. An errored frame raises ``syn_valid``, hands its vector to
+  the queue in three beats and goes to the frame order as errored.
 - A slot is taken at a frame's first beat and freed by ``head_done``, or when
   the frame is dropped. ``lane_tready`` is low when no slot is free.
 
@@ -573,13 +585,33 @@ of each frame.
 Queue
 ~~~~~
 
-The arbiter grants one lane a cycle in round-robin order and writes the vector
-into the three macros at the write pointer, and the lane and slot into the tag
-array. The arbiter runs on the ungated clock, so that a grant opens the queue's
-root gate for its write. The read side reads the oldest entry, registers the
-macros' output and offers it to a decoder from the offer register. A vector
-that finds the queue empty goes straight into the offer register, so it takes
-two cycles. A vector that must wait passes through the macros and takes four.
+The arbiter grants the lanes in round-robin order, lanes above the last one
+granted first and then the rest from lane 0 (from lane 0 after a core reset).
+It holds ``syn_grant`` for one lane for three consecutive cycles, so the queue
+takes a vector every three cycles. The arbiter runs on the ungated clock, so
+that a grant opens the queue's root gate, and the gate stays open while a
+vector is in transfer.
+
+A 64-bit write register beside the macros' write pins takes the beat in each
+granted cycle. The lanes' long wires and the eight-way select therefore end at
+a flop. Macro k (``u_mem0`` to ``u_mem2``) is written from that register in
+the cycle after beat k is taken, all three at the write pointer, and the write
+pointer steps with the write of ``u_mem2``. The lane and slot go into the tag array once for
+each vector.
+
+The path of a vector is chosen once, in the cycle in which beat 0 is in the
+write register, and held for beats 1 and 2. A vector that finds the queue
+empty and the offer register free bypasses the macros. The offer register
+then takes the three beats by thirds and is offered to a decoder after the
+third, five cycles after ``syn_valid`` rises if no other lane holds the
+grant. Every other vector is stored.
+The read side reads the oldest entry, registers the macros' output in the
+offer register and offers it to a decoder, at the earliest seven cycles after
+``syn_valid`` rises. From the cycle in which a stored vector's beat 0 is in
+the write register until the write pointer steps, the queue counts as not
+empty. A decoder that takes the offer during the beats therefore never turns
+a stored vector into a bypass, and a read never sees a partly written entry.
+
 At most 24 frames can wait, so the 64 entries never fill and the queue has no
 back pressure.
 
@@ -633,11 +665,17 @@ receiving at full rate waits one cycle in four, so a port drains a frame in
 about 92 cycles at worst and the block delivers a frame every 46 cycles or
 better, with every frame in error.
 
+The queue takes a vector every three cycles, so eight vectors that arrive
+together drain in 24 cycles. The lanes at channel rate bring at most one vector
+every 54.4 cycles, and two decoders clear one every 34. A lane at channel
+rate has about 160 cycles of slack in each frame (435 cycles for 272 beats),
+which covers its wait for the queue ("Sakaraha-ECC interface", Lanes).
+
 The latency is counted from the cycle in which a frame's last beat is taken to
 the first cycle in which its row 0 is valid at the port, with no other traffic
 and row 0 in error. The table follows one frame through the pipelines and gives
-34 of the 40 cycles allowed. The testbench's latency run (``+test=latency``)
-measures 34.
+37 of the 40 cycles allowed. The testbench's latency run (``+test=latency``)
+measures 37 (34 on release 1.2's RTL, whose queue row was 2 cycles).
 
 .. list-table::
    :header-rows: 1
@@ -646,8 +684,8 @@ measures 34.
      - cycles
    * - input register, beat syndrome, row syndrome, fold, clean test into ``syn_valid``
      - 5
-   * - grant register and offer register (the queue is empty, so the vector bypasses the macros)
-     - 2
+   * - grant register, three beats into the queue's write register, offer register (the queue is empty, so the vector bypasses the macros)
+     - 5
    * - decoder load and 12 key-equation iterations
      - 13
    * - hand-over to the row walk, row 0 locator evaluation, Forney value (norm, inverse, product)
@@ -658,7 +696,8 @@ measures 34.
      - 4
 
 The read request register in the lanes is the first stage added to meet timing
-and is counted above. A further stage is charged against the six spare cycles.
+and is counted above. A further stage is charged against the three spare
+cycles.
 
 Clocks, resets and modes
 ------------------------
@@ -711,8 +750,8 @@ Power
   shorter than a cycle too, because the asynchronous stages of ``reset_sync``
   are cleared at once and pass the release only through two clock edges.
 - A lane's wake flop is set by ``lane_tvalid``, a frame in its buffer, a vector
-  that waits, BIST, reset, and by ``lane_tready`` going high in the next cycle.
-  The gate is therefore open in every cycle in which ``lane_tready`` is high,
+  that waits or is in transfer, BIST, reset, and by ``lane_tready`` going high
+  in the next cycle. The gate is therefore open in every cycle in which ``lane_tready`` is high,
   and the first beat is never lost.
 - ``lane_tready`` rises only when ``lane_tvalid`` was high in the cycle before
   or the lane holds work (a frame in its slots, a vector that waits, a beat in
@@ -820,6 +859,21 @@ RTL at freeze) and about 122,000 placed cells with scan, the clock tree and
 repair buffers. The decoders are 57% of the logic, because each carries 38
 GF(2^16) multipliers in its 19 processing elements. At under 105,000 logic
 cells the block stays one flat level.
+
+The vectors' beats add 512 three-to-one select bits in the lanes and 64
+write-register flops in the queue, and narrow the queue's select from 192 to
+64 bits. By the synthesized netlists' unit counts the lanes went from
+3,080.2 to 3,064.8 um2 and the queue from 420.5 to 459.3 um2, and the block
+from 103,800 cells (14,845.0 um2) to 103,495 (14,802.1 um2). The lanes came
+out smaller, not 11 um2 a lane larger as planned. The difference was not
+traced to its cells.
+
+Each lane's select ends on a kept net (``beat_data``). Without it, synthesis
+merged the select into the queue's eight-way select, as complex gates that
+take the accumulators' bits straight from all eight lanes, and the first
+layout of that netlist put them in the queue's channel. Its routing stage left
+1,143 congestion entries there, three times release 1.2's 372. The placement
+script gives the cells that drive these nets to their lane.
 
 Floorplan
 ---------
@@ -932,7 +986,8 @@ routed layout ("Placement by regions" in runs/):
 - Each lane keeps its outer syndrome accumulators, and the queue its channel.
   A queue region in the north band took rows from the decoders and a channel
   joined to a box above it crowded the 11 um neck between them; the lanes'
-  vectors (1,536 wires) cross the macros on M6 instead.
+  vectors cross the macros on M6 instead (1,536 wires in the layouts tried,
+  512 since they move in beats).
 - Each gather takes the middle of its strips, where the lanes' read data lie,
   and a box above them for the rest; a gather all in the north band crowded
   the band's lower edge.
@@ -1020,3 +1075,18 @@ RTL freeze
 
 The RTL is frozen at commit cdbafa7, with the outline above. Later RTL
 changes need a reason from a report, a review or a failing test.
+
+The syndrome vectors' beats (Lane to queue, Queue) change the frozen RTL on
+the router's report of release 1.2's layout, whose congestion is given under
+Placement by the data flow ("Release 1.2" and "Placement by regions" in
+runs/):
+
+- The 257 gcell edges over capacity at the first global route compare with 6
+  in release 1.0. Of the router's 372 entries, 194 lie in the queue's west
+  channel.
+- About 700 of the 1,258 net crossings at decoder 0's entries are the lanes'
+  accumulator vectors on their way to the queue's eight-way select, which
+  then took 1,536 wires.
+- The wires total 1,067,528 um against release 1.0's 807,659 um (32% more).
+- The same path is the worst setup path at sign-off: lane 7's accumulator to
+  ``u_queue.u_mem0``, +15.6 ps.
