@@ -49,6 +49,7 @@ set sdc_func constraints/func.sdc
 
 # FLOORPLAN
 set utilization 0.62
+set die_rows 557                   ;# release 1.2's outline, 150.39 um at 2:1, kept for the parent's slot
 set core_margin 2.16               ;# die edge to core, on the row, site and M4 track grids
 set macro_halo 2.0                 ;# rows cut round each macro
 set macro_pin_grid 0.048           ;# M4 track pitch; macro origins sit on it so that every pin is on a track
