@@ -136,6 +136,9 @@ close $checks
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/final/$design.spef
 read_spef $build_dir/final/$design.spef
+# The port budgets count from the register nearest the mean clock arrival,
+# which is chosen anew on the extracted tree, as sign-off chooses it.
+read_constraints
 report_stage final
 
 set checks [open $build_dir/final/checks.rpt a]

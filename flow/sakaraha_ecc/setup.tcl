@@ -109,7 +109,7 @@ set repair_area_per_period 40
 # 25 ps more: the register that a sign-off corner counted its budget from
 # stood 15 ps apart from the flow's.
 set eco_setup_margin 8             ;# ps on extracted parasitics; sign-off read up to 4.4 ps worse
-set eco_hold_margin 4
+set eco_hold_margin 7              ;# sign-off read 6 ps above it on release 1.3's layout; the goal is 10.9 ps
 set eco_ready_hold_margin 25
 set eco_leakage_limit 20
 
