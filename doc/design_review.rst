@@ -217,13 +217,13 @@ are marked where they stand.
    * - U2
      - A beat register and a three-to-one select add about 34.5 um2 to each lane's strip of 748 um2 of rows, and raise the lanes' planned densities from 63.7 to 66.8% to 68.8 to 71.9%, over the 68% ceiling.
      - medium
-     - No beat register in the lane, because the accumulators are flops already, so a lane grows by the select alone (about 11 um2). The lane band is to be planned again from the new synthesized areas, and the lanes join the routed proof.
-     - to be covered by ``make check-floorplan`` (each region's density against its ceiling) and by the routed proof (no gcell edge over capacity at the first global route in any region planned above 60.6%, the lanes' included); planned, not yet done
+     - No beat register in the lane, because the accumulators are flops already, so a lane grows by the select alone (about 11 um2). The lane band was planned again from the new synthesized areas (lanes 434 to 452 um2, 65.0 to 67.7% planned), and the lanes joined the routed proof.
+     - ``make check-floorplan`` on release 1.3's placed layout (0 failed): every region within its ceiling, lane 1 the fullest lane at 68.9% against a ceiling moved from 68% to 69%, because repair buffers and gather 0's cells spread into its column from the gather's box beside it, and wider lane columns raised the first global route's overflow from 9 to 47 edges. The routed proof: 9 of the routing stage's 10 entries lie in regions planned above 60.6% (gather 0 5, decoder 0 3, gather 1 1, none in a lane's), so it stays open as ``floorplan:regions_proof`` in ``tb/pending`` ("Release 1.3" in runs/)
    * - U3
      - The worst setup path (``g_lane[7].u_lane.accum[2][4]`` to ``u_queue.u_mem0``, +15.6 ps) still starts in lane 7's strip, runs about 140 um and through the eight-way select, and each select output would also feed the three macros' write pins and three offer-register flops across at least 56 um of the macro column.
      - medium
      - A 64-bit write register beside the macros' write pins ends the long path at a flop. The latency rises by three cycles to 37 of the 40 allowed.
-     - ``decode_latency_cycles`` of bench run ``test=latency``: 37 on the RTL; setup at sign-off of at least +15.6 ps in a whole sign-off run, not yet run
+     - ``decode_latency_cycles`` of bench run ``test=latency``: 37 on the RTL. Sign-off's slack check alone (``signoff run --only slack``) on release 1.3's layout reads setup +15.88 ps, and the worst path is now ``out_tready[0]`` to the output stage's ``out_valid``, no longer a lane-to-queue path ("Release 1.3" in runs/). The whole sign-off run, which holds setup to at least +15.6 ps, has not been run yet
    * - U4
      - All eight lanes end a frame in the same cycle. The k-th lane granted holds ``lane_tready`` low for about 8 + 3k cycles after its last beat (29 for the last) against 7 + k (14), and the queue grants one lane every three cycles, not one a cycle.
      - low

@@ -878,9 +878,13 @@ script gives the cells that drive these nets to their lane.
 Floorplan
 ---------
 
-The outline is computed from the synthesized area (cells with scan flops,
-14,845 um2, and the 19 macros, 11,938 um2) at 62% starting utilization and
-an aspect of 2:1.
+The die is 557 rows of 0.27 um high at 2:1 (flow setting ``die_rows``), the
+outline of release 1.2, kept so that the parent's slot and the region plan
+stay. The synthesized cells (14,802 um2) and the 19 macros (11,938 um2) fill
+its core to 61.8%, and the floorplan stage stops if that is more than half a
+point from the 62% starting utilization. An outline computed from the
+synthesized area, as the flow did up to release 1.2, came out one row smaller
+for this netlist ("Release 1.3" in runs/).
 
 .. list-table::
    :header-rows: 1
@@ -892,7 +896,7 @@ an aspect of 2:1.
    * - core
      - 296.46 x 146.07 um (43,304 um2), 2.16 um inside the die
    * - starting utilization
-     - 61.8% (62.3% with taps)
+     - 61.8% (62.2% with taps)
    * - lane band
      - the south 84.5 um: each lane's two buffer macros stacked flush with the south core edge, lanes paired around a shared logic strip of 30.6 um, the queue's three macros in the middle gap with a 15 um channel on each side
    * - macro orientation
@@ -910,19 +914,23 @@ finds each unit's cells by hierarchical name and holds them to the unit's
 region during global placement. Release 1.0 left every cell to the placer;
 it is rebuilt from its own commit (9f9702d), since the make variable that
 chose between the two placements went at release 1.1.
-Registers, clock gates and ties carry their unit in their names, the logic on
-a port's net takes that port's unit, and every other synthesized cell takes
-the unit of the nearest of these that it feeds (or, failing that, that feed
-it), the one with the most pins where several reach it at the same depth.
+Registers, clock gates and ties carry their unit in their names, and the
+logic on a port's net takes that port's unit. The drivers of each lane's kept
+beat nets (``beat_data``) take the lane's unit, because the queue's write
+register would otherwise claim them. Every other synthesized cell takes the
+unit of the nearest of these that it feeds (or, failing that, that feed it),
+the one with the most pins where several reach it at the same depth.
 
 Placement by the data flow
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Rows are measured on the floorplan (boxes in um, snapped to the site and row
-grid). The growth from the synthesized area to placement is taken from
-release 1.0, 1.12 times, and gives each region's planned density; the
-ceiling that the floorplan check holds is that, rounded up alike for the
-units of a kind, with every cell counted.
+grid), and a unit's synthesized area is that of the cells that the placement
+script gives it there. The growth from the synthesized area to placement is
+taken from release 1.0, 1.12 times, and gives each region's planned density.
+The ceilings that the floorplan check holds on the placed design, with every
+cell counted, were set from these estimates when the regions were first
+planned, rounded up alike for the units of a kind.
 
 .. list-table::
    :header-rows: 1
@@ -936,8 +944,8 @@ units of a kind, with every cell counted.
    * - output stage of port p
      - a strip 4.05 um deep, 1.08 um below the north core edge, 104 um wide, centred over the port's two lane strips (port 0 x 32.2 to 136.1, port 1 x 181.4 to 285.4)
      - 421
-     - 260, 262
-     - 69.1%, 69.6%
+     - 256, 266
+     - 68.2%, 70.6%
      - 70%
    * - APB unit and BIST, the APB reset synchronizer, the core reset synchronizer's first two stages
      - the west 30 um of the north band (x 3.2 to 32.2), up to the output strips
@@ -948,30 +956,39 @@ units of a kind, with every cell counted.
    * - decoder d with its row solver
      - the north band east of the APB column and under the output strips, less the gathers' boxes, split at x = 164.0 um where both have equal rows (decoder 0 west, decoder 1 east)
      - 6,392, 6,388
-     - 3,899, 3,892
-     - 68.3%, 68.2%
+     - 3,859, 3,865
+     - 67.6%, 67.8%
      - 69%
    * - port gather p
      - the middle 8.6 um of its two lane strips, and the bottom 11.9 um of the north band above them
      - 2,323, 2,477
-     - 1,434, 1,431
-     - 69.1%, 64.7%
+     - 1,431, 1,434
+     - 69.0%, 64.8%
      - 70%
    * - lane n
      - a 9 um column beside its own two macros, whose pins run their whole height
      - 748
-     - 425 to 446
-     - 63.7% to 66.8%
-     - 68%
+     - 434 to 452
+     - 65.0% to 67.7%
+     - 69%
    * - queue logic, the core reset synchronizer's last stage
      - the west channel of the gap, by the macros' pins
      - 915
-     - 464
-     - 56.8%
+     - 415
+     - 50.8%
      - 60%
 
-The regions hold 27,032 um2 of rows and 16,097 um2 of synthesized cells
-(18,029 um2 planned at placement, 66.7%). The core is 61.8% full with the
+Output stage 1 is planned at 70.6%, over its ceiling by this estimate, and
+measures 62.6% at placement. The lanes' ceiling is 69%, a point higher than
+the rule gives, because repair buffers (31 um2) and cells of gather 0
+(30 um2) spread from the gather's box into lane 1's column beside it, which
+measures 68.9% at placement. Columns of 9.5 um in place of 9 um, alone and
+then with gather boxes 1.08 um deeper, would give the lanes that room, but
+they raised the first global route's overflow from 9 to 47 and 30 edges
+("Release 1.3" in runs/).
+
+The regions hold 27,032 um2 of rows and 16,062 um2 of synthesized cells
+(17,989 um2 planned at placement, 66.5%). The core is 61.8% full with the
 macros, and the cells that belong to no unit (port, repair, tree and hold
 buffers, 16% of release 1.0's cells) need room too. The regions therefore
 hold global placement only: they are removed before the first legalization,
@@ -984,10 +1001,10 @@ lanes and gathers over 70%. The choices behind the plan, each tried in a
 routed layout ("Placement by regions" in runs/):
 
 - Each lane keeps its outer syndrome accumulators, and the queue its channel.
-  A queue region in the north band took rows from the decoders and a channel
-  joined to a box above it crowded the 11 um neck between them; the lanes'
-  vectors cross the macros on M6 instead (1,536 wires in the layouts tried,
-  512 since they move in beats).
+  A queue region in the north band took rows from the decoders, and a channel
+  joined to a box above it crowded the 11 um neck between them. The lanes'
+  beats (512 wires) reach the queue's select round the tops of the macro
+  columns rather than across them on M6.
 - Each gather takes the middle of its strips, where the lanes' read data lie,
   and a box above them for the rest; a gather all in the north band crowded
   the band's lower edge.
@@ -996,24 +1013,29 @@ routed layout ("Placement by regions" in runs/):
   no output pin is more than 52 um from a register of its own, nor a control
   register (the read select, the valid) more than 108 um from a pin it serves.
 
-At placement (flow of commit 268e453) every region is within its ceiling:
-decoders 63.7% and 63.4%, gathers 64.4% and 60.3%, lanes 61.9% to 66.5%, APB
-column 60.6%, output strips 60.2% and 60.6%, queue 56.5%, with 93 to 99.9% of
-each unit's cells inside its region. ``make check-floorplan`` holds these,
-the reach of the output pins, and reports the router's congestion by region.
+At placement (flow of commit c2ceadc) every region is within its ceiling:
+APB column 60.8%, lanes 61.3% to 68.9% (lane 1 the fullest), gathers 63.4%
+and 60.1%, decoders 62.8% and 63.0%, output strips 59.4% and 62.6%, queue
+50.3%, with 91.9% to 99.9% of each unit's cells inside its region ("Release
+1.3" in runs/). ``make check-floorplan`` holds these and the reach of the
+output pins, and reports the router's congestion by region. On this layout
+it ends with 0 failed and lists the plan's proof as pending.
 
 The plan asks that a region planned above release 1.0's fullest be proven by
 a routed trial, with no gcell edge over capacity and final-stage timing no
-worse than release 1.0's. The layout routes with no router violation and
-meets every sign-off timing check, but its global route leaves gcell edges over
-capacity (257 at the first global route, most in the queue's channel and over
-the macros' pin edges, 57 in decoder 0's region) and the flow's own final
-setup is +6.9 ps (+7.8 ps after release 1.2's supply ECO) against +11.2 ps,
-so the plan is not proven by that test and stands open.
-A soft blockage over the queue channel's north end, where the lanes' vectors
-meet the queue's outputs, was tried as a fourth plan. It left 32 such edges
-in the regions at best and cost 5 to 7 ps of the flow's final setup,
-so it is not part of the floorplan.
+worse than release 1.0's. The layout of release 1.3 routes with no router
+violation. Its first global route leaves 9 gcell edges over capacity, and the
+routing stage reports 10 entries, all at the top edge of the lane band: 5 in
+gather 0's region, 3 in decoder 0's, 1 in gather 1's and 1 in the queue's.
+The 9 outside the queue lie in regions planned above 60.6%, and the flow's
+own final setup is +9.1 ps against release 1.0's +11.2 ps. The plan is
+therefore not proven and stands open (``floorplan:regions_proof`` in
+``tb/pending``). The wires total 897,547 um, against 1,067,528 um in release
+1.2 and 807,659 um in release 1.0. Release 1.2's layout had left 257 edges
+over capacity, which neither its placement plans nor a soft blockage over
+the queue channel's north end cleared ("Placement by regions" in runs/).
+Where release 1.3's entries lie, and the trials that followed them, are given
+in "Release 1.3" in runs/.
 
 Routing, grid and drop
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1053,14 +1075,18 @@ Clocking
 ~~~~~~~~
 
 - ``clk`` enters the south edge in the gap's west channel (x = 138.3 um), by
-  the die's middle. On one placement, a tree built from there clocked the
-  output ports' registers 20.8 ps earlier on average than one built from the
-  west edge, and spread the macros' clock pins over 77.4 ps in place of
-  95.3 ps (slow corner). Release 1.0's ``clk`` entered the west edge.
+  the die's middle. On the finished trees of release 1.3's netlist, the mean
+  clock arrival at the registers before the output ports is 319.9 ps from
+  there and 341.3 ps from the west edge, and at the registers after the input
+  ports 320.9 and 342.2 ps. The macros' clock pins spread over 89.5 ps from
+  the gap and 83.2 ps from the west edge (slow corner). The gap's entry
+  clocks the port registers about 21 ps earlier, so it is kept ("Release 1.3"
+  in runs/).
 - Its tree is built from SLVT buffers, with each root clock gate at its
   region's clock entry fed by an ungated trunk, and each SRAM on a clock
   buffer of its own hung from the register tree. After the tree the latency
-  to the registers is 291 to 315 ps with 24 ps of skew (slow corner).
+  to the registers was 291 to 315 ps with 24 ps of skew in release 1.1 (slow
+  corner).
 - The port budgets count from the mean clock arrival at the registers, so a
   root gate is clocked about 200 to 280 ps before its registers. Every gate's
   enable therefore comes from a flop on the ungated clock.
@@ -1068,7 +1094,8 @@ Clocking
   SDC gives them: the flow times a port path with the reconvergence credit of
   the block's own tree, which a parent timing the block from its model does
   not give, and release 1.0's output ports missed by 9.5 ps from there.
-- ``apb_pclk`` has its own small tree (93 to 97 ps).
+- ``apb_pclk`` has its own small tree (93 to 97 ps on the layout at RTL
+  freeze).
 
 RTL freeze
 ----------
@@ -1077,9 +1104,8 @@ The RTL is frozen at commit cdbafa7, with the outline above. Later RTL
 changes need a reason from a report, a review or a failing test.
 
 The syndrome vectors' beats (Lane to queue, Queue) change the frozen RTL on
-the router's report of release 1.2's layout, whose congestion is given under
-Placement by the data flow ("Release 1.2" and "Placement by regions" in
-runs/):
+the router's report of release 1.2's layout ("Release 1.2" and "Placement by
+regions" in runs/):
 
 - The 257 gcell edges over capacity at the first global route compare with 6
   in release 1.0. Of the router's 372 entries, 194 lie in the queue's west
@@ -1088,5 +1114,5 @@ runs/):
   accumulator vectors on their way to the queue's eight-way select, which
   then took 1,536 wires.
 - The wires total 1,067,528 um against release 1.0's 807,659 um (32% more).
-- The same path is the worst setup path at sign-off: lane 7's accumulator to
-  ``u_queue.u_mem0``, +15.6 ps.
+- The same path was the worst setup path at release 1.2's sign-off: lane 7's
+  accumulator to ``u_queue.u_mem0``, +15.6 ps.

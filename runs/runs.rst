@@ -273,3 +273,84 @@ reached, with its share of the core.
      - 0
      - 30,761 (71%)
      - "Placement by regions"
+   * - release 1.3's beats, select merged into the queue's by synthesis
+     - routing (stopped after global route)
+     - not read
+     - not read
+     - not read
+     - 1,143 congestion entries
+     - not read
+     - not read
+     - "Release 1.3"
+   * - 1.3, kept selects, outline from the synthesized area (300.24 x 150.12 um)
+     - final
+     - +9.3
+     - 0
+     - 10.5
+     - 39 on 39 edges
+     - 0
+     - not kept
+     - "Release 1.3"
+   * - the same, clk from the west edge (7 threads)
+     - final
+     - +6.6
+     - 0
+     - 7.3
+     - 22 on 22 edges
+     - 0
+     - not kept
+     - "Release 1.3"
+   * - 1.3, kept selects, release 1.2's outline (adopted)
+     - final
+     - +9.1
+     - 0
+     - 13.3
+     - 9 on 9 edges
+     - 0
+     - 30,460 (70%)
+     - "Release 1.3"
+   * - the same, clk from the west edge (7 threads)
+     - final
+     - +3.4
+     - 0
+     - 8.9
+     - 46 on 46 edges
+     - 0
+     - 30,481 (70%)
+     - "Release 1.3"
+   * - 1.3, lanes' columns 9.5 um (5 threads)
+     - routing
+     - -29.6
+     - -161.3
+     - 8.3
+     - 48 on 47 edges
+     - 0
+     - 30,257 (70%)
+     - "Release 1.3"
+   * - 1.3, lanes' columns 9.5 um, gathers' boxes 1.08 um deeper (5 threads)
+     - routing
+     - -1.8
+     - -2.6
+     - 6.3
+     - 30 on 30 edges
+     - 0
+     - 30,498 (70%)
+     - "Release 1.3"
+   * - 1.3, the queue's select in two kept halves over both channels (7 threads)
+     - routing
+     - -8.0
+     - -24.0
+     - 9.7
+     - 78 on 78 edges
+     - 0
+     - 30,497 (70%)
+     - "Release 1.3"
+   * - 1.3, the queue's write side by its middle macro (7 threads)
+     - routing
+     - +5.1
+     - 0
+     - 8.1
+     - 53 on 52 edges
+     - 0
+     - 30,639 (71%)
+     - "Release 1.3"

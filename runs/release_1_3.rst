@@ -1,0 +1,166 @@
+Release 1.3
+===========
+
+Release 1.3 hands each lane's outer syndrome vector to the queue in three
+64-bit beats ("Sakaraha-ECC specification", Lane to queue and Queue), so that
+512 wires, not 1,536, run from the lanes to the queue's select. The router's
+report of release 1.2 was the reason for changing the frozen RTL: 257 gcell
+edges over capacity at its first global route against release 1.0's 6, 194 of
+the router's 372 entries in the queue's west channel, and wires 32% longer
+than 1.0's ("Release 1.2"). Every run below is the whole flow at eight threads
+on the netlist of commit a01e6d9 (103,495 cells), unless its row says
+otherwise. Trials ran in build folders of their own at five to seven threads.
+
+The select that synthesis moved
+-------------------------------
+
+The first synthesis of the new RTL merged each lane's three-to-one select
+into the queue's eight-way select: complex gates (OA332) took the
+accumulators' bits straight from all eight lanes, so the 1,536 wires were
+back, and placement put those gates in the queue's channel. That layout's
+routing stage wrote 1,143 congestion entries, all at x = 100 to 160 um, three
+times release 1.2's 372. The lane's select now ends on a kept net
+(``beat_data``), which synthesis leaves in place, and the placement script
+gives the cells that drive these nets to their lane's region. In the next
+netlist each select bit is one gate in its lane, and the queue's gates read
+the kept nets.
+
+Layouts of the beats
+--------------------
+
+Overflow is the routing stage's first global route, as gcell edges over the
+adjusted capacity; entries are the routing stage's congestion report, by the
+region of the plan that holds them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - overflow
+     - entries by region
+     - wire, um
+     - flow's setup, ps
+   * - release 1.2 (commit 1127e0a)
+     - 257
+     - 372: queue 194, decoder 0 57, none 76, gathers 35, decoder 1 7, lanes 3
+     - 1,067,528
+     - +7.8 (final)
+   * - kept selects, outline from the synthesized area (300.24 x 150.12 um), ``clk`` from the gap
+     - 39
+     - 33: gather 0 15, decoder 0 9, none 5, queue 2, output 0 2
+     - 903,523
+     - +9.3 (final)
+   * - the same, ``clk`` from the west edge (7 threads)
+     - 22
+     - not read
+     - not read
+     - +6.6 (final)
+   * - kept selects, release 1.2's outline, ``clk`` from the gap (adopted)
+     - 9
+     - 10: gather 0 5, decoder 0 3, gather 1 1, queue 1
+     - 897,547
+     - +3.7 (routing), +9.1 (final)
+   * - the same, ``clk`` from the west edge (7 threads)
+     - 46
+     - not read
+     - 907,365
+     - +3.4 (final)
+   * - lanes' columns 9.5 um (5 threads)
+     - 47
+     - not read
+     - 911,585
+     - -29.6 (routing)
+   * - lanes' columns 9.5 um, gathers' boxes 1.08 um deeper (5 threads)
+     - 30
+     - not read
+     - 821,701
+     - -1.8 (routing)
+   * - the queue's select in two kept halves, the queue's region over both channels of the gap, no soft blockage (another netlist, 7 threads)
+     - 78
+     - 50 edges at routing, most in gather 0's box and along the lane macros' edges
+     - 915,079
+     - -8.0 (routing)
+   * - the queue's write register and select held beside its middle macro (7 threads)
+     - 52
+     - 46 edges at routing, 2 in the queue's channel, the rest in the gathers' and output 1's regions
+     - 894,291
+     - +5.1 (routing)
+
+The outline first came out one row smaller than release 1.2's, because the
+flow computed it from the synthesized area. It is now release 1.2's 300.78 x
+150.39 um, which the new netlist fills to 61.8%, so that the parent's slot
+and the region plan stay.
+
+The adopted layout's ten entries lie at the lane band's top edge. Five are at
+x = 95 to 98 um, y = 83 to 86 um, the top of gather 0's box in the middle of
+lanes 2 and 3's strip, where gather 0's own nets and lane 2's beats run east.
+Four are at x = 145 to 147 um, y = 84 to 92 um, over the top of the queue's
+macro column, where the east lanes' beats go round it to the queue's select,
+three of them in decoder 0's region. Read by the nets' units, the lanes'
+beat drivers and the queue's select gates both sit at y = 70 to 90 um, so the
+beats meet at the channel's top and cross the macro columns round their tops
+rather than over them on M6.
+
+The trials each followed one cause that the report showed. Lane 1's column
+was 68.9% full at placement, over the 68% ceiling, so the lanes' columns were
+widened by 0.5 um, and the gathers' boxes were then made deeper to give back
+their rows. The east lanes' 256 beat wires cross the queue's column, so the
+select was built in two halves with the east half free to stand in the east
+channel, and 64 wires would cross. The beats meet at the channel's top, so the
+select and write register were held beside the middle macro. The last two
+moved the congestion as planned: the queue's channel kept two entries at
+most. Each of them, though, put most of its 46 to 50 entries in the gathers'
+regions, where the adopted layout has six. The results swing by tens of edges with
+small changes of the placement, and none came near the adopted layout, which
+is kept. The lanes' ceiling became 69%, because lane 1 took 30 um2 of gather
+0's cells and 31 um2 of repair buffers from the gather's box beside it.
+
+The plan's proof therefore stays open, at 9 entries in regions planned above
+60.6% (gather 0 5, decoder 0 3, gather 1 1), against release 1.2's 102
+(``floorplan:regions_proof`` in ``tb/pending``).
+
+Clock entry
+-----------
+
+The tree was built from both entries on the new netlist and release 1.2's
+outline, and read on the finished trees with ``scripts/clock_report.tcl``
+(slow corner, ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - entry
+     - mean at the registers after input ports
+     - mean at the registers before output ports
+     - macro clock pins, spread
+     - first global route
+   * - south edge in the gap's west channel (kept)
+     - 320.9
+     - 319.9
+     - 89.5
+     - 9
+   * - west edge
+     - 342.2
+     - 341.3
+     - 83.2
+     - 46
+
+The gap's entry clocks the port registers 21.4 ps earlier on average, so it
+stays. Release 1.2 reported 349.6 ps at the registers before output ports
+from the same entry.
+
+Hold and the flow's own timing
+------------------------------
+
+On the adopted layout, sign-off's slack check alone (``signoff run --only
+slack``) read setup +15.76 ps and hold +10.31 ps, under the hold goal of
++10.88 ps (release 1.2). The ECO stage now repairs hold to 7 ps in place of
+4 ps, which changes no earlier stage: the same check then read setup +15.88 ps
+and hold +12.93 ps.
+
+The flow's final stage read -5.1 ps on ``out_tready[0]`` to the output stage's
+``out_valid``, where the ECO stage and sign-off read +9.1 and +15.9 ps. The
+port budgets count from the register nearest the mean clock arrival, and the
+final stage chose that register before it read the extracted parasitics. It
+now reads the constraints again after them and reports +9.1 ps, as the ECO
+stage does.
