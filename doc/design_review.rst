@@ -228,4 +228,4 @@ are marked where they stand.
      - All eight lanes end a frame in the same cycle. The k-th lane granted holds ``lane_tready`` low for about 8 + 3k cycles after its last beat (29 for the last) against 7 + k (14), and the queue grants one lane every three cycles, not one a cycle.
      - low
      - The interface note and the integration notes state the new stall and the order. A lane at channel rate has about 160 cycles of slack in each frame, so the frame interval holds.
-     - the queue's unit testbench, case "eight lanes in one cycle, a grant every three cycles" (round-robin order, a grant every three cycles, the last 21 cycles after the first), which fails on the fault ``queue_grant_every_cycle`` (a new lane granted every cycle); ``frame_interval_cycles`` of bench run ``test=saturate``: 41.36 on the RTL. The stall at the lane ports was not measured
+     - the queue's unit testbench, case "eight lanes in one cycle, a grant every three cycles" (round-robin order, a grant every three cycles, the last 21 cycles after the first), which fails on the fault ``queue_grant_every_cycle`` (a new lane granted every cycle); ``frame_interval_cycles`` of bench run ``test=saturate``: 41.36 on the RTL; ``make lane-stall`` (all eight lanes end an errored frame in one cycle) measures 9 + 3k cycles for the k-th lane granted, 30 for the last, one more than the review's estimate, and fails on the same fault

@@ -28,9 +28,9 @@ are unchanged. A parent sees two changes:
   queue has taken its vector, and the queue now takes one every three cycles
   in round-robin order, where release 1.2 took one a cycle. When all eight
   lanes end a frame in the same cycle, the k-th lane taken (k = 0 to 7) holds
-  ``lane_tready`` low for about 8 + 3k cycles after its last beat, 29 for the
-  last, against 7 + k (14 for the last) in release 1.2. A sequencer at
-  channel rate gathers about 18 beats of data in those 29 cycles. A lane at
+  ``lane_tready`` low for 9 + 3k cycles after its last beat, 30 for the last,
+  against 7 + k (14 for the last) in release 1.2. A sequencer at channel rate
+  gathers about 19 beats of data in those 30 cycles. A lane at
   channel rate has about 160 cycles of slack in each frame, so the frame
   interval holds.
 - The latency from a frame's last beat in to its first corrected row out is

@@ -35,8 +35,8 @@ The queue takes the lanes' syndrome vectors one every three cycles, in
 round-robin order: the lanes above the one taken last come first, then the
 rest from lane 0, and after a core reset the order starts at lane 0. When all
 eight lanes end an errored frame in the same cycle, the k-th lane taken
-(k = 0 to 7) holds ``lane_tready`` low for about 8 + 3k cycles after its last
-beat, 29 cycles for the last. A lane at channel rate has about 160 cycles of
+(k = 0 to 7) holds ``lane_tready`` low for 9 + 3k cycles after its last beat,
+30 cycles for the last (``make lane-stall``). A lane at channel rate has about 160 cycles of
 slack in each frame, so this stall does not lower its frame rate.
 
 Output ports

@@ -219,6 +219,25 @@ unknown, nor ``out_tlast``, ``out_tuser`` and ``out_tid`` while their
 ``STATUS`` (known). With ``+skip_core_reset`` the core reset is never applied,
 and the check fails, as it must.
 
+Unit testbenches and the lane stall
+-----------------------------------
+
+``make unit`` runs every testbench in ``tb/unit/`` with its top. The queue's
+bench holds release 1.3's beat cases: the decoder takes the offer in each
+cycle around a stored vector's grant, and every entry read must be whole and
+carry its own tag (case "offer taken during a stored vector's beats"), and
+eight lanes request in one cycle and must be granted in round-robin order, one
+every three cycles (case "eight lanes in one cycle, a grant every three
+cycles"). The faults ``queue_path_every_beat`` and ``queue_grant_every_cycle``
+fail them.
+
+``make lane-stall`` runs ``tests/lane_stall_tb.sv`` on the whole block. All
+eight lanes send a frame of random rows from the same cycle, so their frames
+end together and every one is in error. The k-th lane granted must hold
+``lane_tready`` low for exactly 9 + 3k cycles after its last beat. On the RTL
+of release 1.3 it measures 9 to 30 cycles. With ``queue_grant_every_cycle``
+applied it measures 23 to 30 and fails.
+
 Planted faults
 --------------
 

@@ -25,7 +25,7 @@ IR_PICTURE = $(BUILD)/picture/$(DESIGN)_ir.png
 FULL_LOAD_CELL_MW = 42.495
 IR_CEILINGS = --max-drop-pct VDD=0.735 --max-drop-pct VSS=0.777
 
-.PHONY: scan-sim power-figures ir-map reset-xcheck own-figures clock-report
+.PHONY: scan-sim power-figures ir-map reset-xcheck own-figures clock-report lane-stall
 
 scan-sim power-figures ir-map own-figures clock-report $(GATE_NETLIST): THREADS = 4
 
@@ -119,3 +119,14 @@ $(addprefix unit-,$(UNIT_BENCHES)): unit-%:
 		grep -E "^(case|ERROR|FATAL|FAIL|PASS|BENCH)" $(UNIT)/$*.log | grep -v "assertion failed"; \
 		echo "$*_tb: $$(grep -c "assertion failed" $(UNIT)/$*.log) assertion failures, exit $$status"; \
 		test $$status -eq 0 && grep -qE "^(BENCH )?PASS" $(UNIT)/$*.log
+
+# LANE STALL
+# All eight lanes end an errored frame in one cycle. The k-th lane granted
+# must hold lane_tready low for exactly 9 + 3k cycles after its last beat.
+LANE_STALL_LOG = $(BUILD)/stall/lane_stall.log
+
+lane-stall:
+	mkdir -p $(dir $(LANE_STALL_LOG))
+	$(call SIMULATION,lane_stall_tb,-f rtl/files.f $(OWN_MODELS) tests/lane_stall_tb.sv) > $(LANE_STALL_LOG) 2>&1; status=$$?; \
+		grep -E "^(lane [0-9]|ERROR: grant|FIGURE|LANE STALL)" $(LANE_STALL_LOG); \
+		test $$status -eq 0 && grep -qx "LANE STALL PASS" $(LANE_STALL_LOG)
