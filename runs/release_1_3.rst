@@ -164,3 +164,55 @@ port budgets count from the register nearest the mean clock arrival, and the
 final stage chose that register before it read the extracted parasitics. It
 now reads the constraints again after them and reports +9.1 ps, as the ECO
 stage does.
+
+The first whole sign-off run
+----------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` on commit c2ceadc (with the ECO's
+hold margin of 7 ps) was stopped in its planted-fault check, after 29 checks
+had reported, because one had failed and the run had to be made again:
+
+.. code-block:: text
+
+   FAIL  electrical   7 of 13 items passed, 2389 s
+           fail slew/func/SS: 13 pins over; worst _106851_/A2 0.8646 ns (at most 0.32), _106850_/A2 0.8635 ns (at most 0.32)
+   PASS  mutants      2 of 2 items passed, 4807 s
+           note: all: 96.7% by the design's own bench alone, which is what binds at a release
+           note: survivor 6 (all): rtl/ecc_syndrome_queue.sv:124: u_queue.grant[1] stuck at 1 in 'grant != 8'd0', in the logic of u_queue.write_data (Yosys's $reduce_bool, pin A, bit 1 of 8)
+           note: control: 90.0% by the design's own bench alone, which is what binds at a release
+           note: survivor 104 (control): rtl/ecc_syndrome_queue.sv:178: 'write_pointer[5:0] == 6'(entry)' inverted in 'store[0] && write_pointer[5:0] == 6'(entry)', in the logic of u_queue.tags
+   PASS  goals        6 of 6 items passed, 0 s
+
+Every other check that reported passed: lock, rebuilt, size, structure,
+design, lvs, placement, grid, equiv, crossings, parasitics, slack, corners,
+power, macros, rtl, bench, ir, clocks, constrained, exceptions, sdc, coverage,
+routing, gatesim and drc.
+
+- The thirteen pins over the slew limit are loads of ``test_mode``. Release
+  1.2's netlist decoded it in one gate beside its pin. The new netlist reads
+  it in twelve gates, most of them spread over the lane band and along the
+  north edge. ``test_mode`` gets no
+  port buffer, because case analysis holds it in both modes, and the flow
+  holds every port's net from placement on, so no repair could buffer it. The
+  ECO stage now releases that net before its repair, which buffers it: no pin
+  is over a limit after it. The flow's final stage counts the pins over the
+  slew and capacitance limits, and ``make check-flow`` fails on any that
+  ``tb/pending`` does not list. On the unfixed layout it fails with
+  ``max_slew_violations 13``. The flow's final report had listed the pins,
+  and no check read it.
+- The two mutants that the main testbench missed are both in the queue's new
+  code. With the write register's enable stuck on, the register loads zero in
+  cycles without a grant, which no port shows. With the tag array's address
+  compare inverted, a stored vector is read with another vector's tag. The
+  probe build now binds a checker into the queue (``tb/queue_probes.sv``)
+  that fails when the write register changes after a cycle without a grant
+  and when an entry is read with a tag other than the one written for it,
+  from a shadow of the tag array. It also runs the saturating test, because
+  the workload's vectors all bypass the macros (no vector is stored in it).
+  Both mutants, applied by hand, fail the probe build ("queue: write register
+  changed from 029e7b40131e015e to 0000000000000000 after a cycle without a
+  grant" in the workload run, "queue: entry read with tag 00100, stored with
+  01000" in the saturating run), and the design passes it. The main testbench
+  alone, which binds at a release, still misses the second: its saturating
+  run stores vectors, yet a swapped tag does not show at its ports. Why was
+  not traced, and the testbench is locked, so this stays a listed weakness.
