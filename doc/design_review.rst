@@ -223,7 +223,7 @@ are marked where they stand.
      - The worst setup path (``g_lane[7].u_lane.accum[2][4]`` to ``u_queue.u_mem0``, +15.6 ps) still starts in lane 7's strip, runs about 140 um and through the eight-way select, and each select output would also feed the three macros' write pins and three offer-register flops across at least 56 um of the macro column.
      - medium
      - A 64-bit write register beside the macros' write pins ends the long path at a flop. The latency rises by three cycles to 37 of the 40 allowed.
-     - ``decode_latency_cycles`` of bench run ``test=latency``: 37 on the RTL. Sign-off's slack check alone (``signoff run --only slack``) on release 1.3's layout reads setup +15.88 ps, and the worst path is now ``out_tready[0]`` to the output stage's ``out_valid``, no longer a lane-to-queue path ("Release 1.3" in runs/). The whole sign-off run, which holds setup to at least +15.6 ps, has not been run yet
+     - ``decode_latency_cycles`` of bench run ``test=latency``: 37 on the RTL. The whole sign-off run of commit cc7cd88 (a clean clone) reads setup +15.88 ps, over the +15.6 ps goal, and its worst path lies inside decoder 0, no longer on a lane-to-queue path ("Release 1.3" in runs/)
    * - U4
      - All eight lanes end a frame in the same cycle. The k-th lane granted holds ``lane_tready`` low for about 8 + 3k cycles after its last beat (29 for the last) against 7 + k (14), and the queue grants one lane every three cycles, not one a cycle.
      - low

@@ -34,14 +34,31 @@ are unchanged. A parent sees two changes:
   channel rate has about 160 cycles of slack in each frame, so the frame
   interval holds.
 - The latency from a frame's last beat in to its first corrected row out is
-  planned at 37 cycles of the 40 allowed, against 34 measured on release 1.2.
+  37 cycles of the 40 allowed, against 34 in release 1.2 (the locked
+  testbench's latency run).
   The two extra beats and the queue's write register add the three cycles.
 
-The RTL with the beats has not yet been laid out or run through sign-off.
-Its timing, power and drop figures will come from those runs, so the views,
-timing models, clock, power and drop figures in the sections below are
-release 1.2's. The signed-off release remains 1.2 (commit 1127e0a) until
-release 1.3 passes a whole sign-off.
+Release 1.3's layout (commit cc7cd88) passed a whole sign-off from a clean
+clone, and every project check passed ("Release 1.3" in runs/). Against
+release 1.2 it gives the parent:
+
+- Setup +15.9 ps and hold +12.9 ps at sign-off (1.2: +15.6 and +10.9 ps),
+  the static drop at full load 0.735% on VDD and 0.776% on VSS (0.735% and
+  0.777%), and 41.1 mW of standard-cell power at full load (42.5 mW).
+- The same outline (300.78 x 150.39 um), pin edges and port budgets, with
+  the output pins placed again over their strips as in 1.2, so pin positions
+  move within their ranges (``views/sakaraha_ecc.lef``). The clock
+  arrival that the budgets count from is 294.3 ps at the slow corner and
+  186.0 ps at the fast (1.2: 313.4 and 203.4 ps).
+- From a parent's view every port group meets its budget, but the output
+  ports' outputs keep +0.4 ps of setup at the slow corner, against +24.8 ps
+  in release 1.2 (``out_tdata[253]``, timing model and flat block within
+  0.4 ps). A parent therefore has no margin on those paths.
+
+Release 1.3 is not released, because of that last point: the signed-off,
+released version remains 1.2 (commit 1127e0a), and every figure in the
+sections below is release 1.2's. The views in ``views/`` on main's head are
+release 1.3's, so a parent takes release 1.2's views from commit 1127e0a.
 
 Changes from 1.1
 ----------------

@@ -442,9 +442,8 @@ the probe build checks it.
 Release 1.3's draw
 ~~~~~~~~~~~~~~~~~~
 
-The first whole sign-off run of release 1.3 left two survivors of the main
-bench, both in the queue's new code, and the probe build did not catch them
-then.
+The whole sign-off runs of release 1.3 leave two survivors, both in the
+queue's new code. The bars are met (29 of 30 and 19 of 20).
 
 .. list-table::
    :header-rows: 1
@@ -455,19 +454,24 @@ then.
      - what the runs showed
    * - 6 (all modules)
      - ``ecc_syndrome_queue``: ``grant[1]`` stuck at 1 in ``grant != 8'd0``, the write register's enable, so the register loads zero in every cycle without a grant
-     - survives the main bench, which sees the ports only; caught by the queue checker of the probe build
+     - survives the sign-off's mutant check; a mutation made by hand in the RTL fails the queue checker of the probe build
      - "queue: write register changed from 029e7b40131e015e to 0000000000000000 after a cycle without a grant" in ``+test=workload``
    * - 104 (control)
      - ``ecc_syndrome_queue``: ``write_pointer[5:0] == 6'(entry)`` inverted in the tag array's write, so a store writes every entry's tag but its own
-     - survives the main bench; caught by the queue checker in ``+test=saturate`` of the probe build
+     - survives the sign-off's mutant check; a mutation made by hand in the RTL fails the queue checker in ``+test=saturate`` of the probe build
      - "queue: entry read with tag 00100, stored with 01000"; ``+test=workload`` stores no vector and passes
 
 Both mutations were made by hand in a scratch copy of the RTL and run in the
-simulator, and the design passes the same runs. Mutant 6 costs only power. The
-main bench's saturating run stores vectors, so mutant 104 gives some frames
-another vector's tag, and why that does not show at the ports was not traced.
-The main bench is locked, so it stays a weakness of the bench that binds at a
-release.
+simulator, and the design passes the same runs. The sign-off's mutant check,
+though, mutates a flattened copy of the design, in which the queue is no
+module of its own, so a checker bound to the queue module never sees its
+mutants, and both still survive there (the whole run of commit cc7cd88,
+"Release 1.3" in runs/). Mutant 6 costs only power. The main bench's
+saturating run stores vectors, so mutant 104 gives some frames another
+vector's tag, and why that does not show at the ports was not traced. Both
+stay listed as weaknesses: a check that the mutant model reaches would have
+to see the queue through the ports or through a cell that the flattening
+keeps.
 
 Probe build
 ~~~~~~~~~~~

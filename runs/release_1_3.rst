@@ -216,3 +216,168 @@ routing, gatesim and drc.
   alone, which binds at a release, still misses the second: its saturating
   run stores vectors, yet a swapped tag does not show at its ports. Why was
   not traced, and the testbench is locked, so this stays a listed weakness.
+
+Whole sign-off from a clean clone
+---------------------------------
+
+A clean clone of commit cc7cd88 with an empty build folder ran ``make signoff
+SIGNOFF_FLAGS=--record`` at eight threads and ``-j 4``, from 02:41 to 04:22
+(synthesis, the flow, the GDS and the views, then the whole sign-off in 85
+minutes and the project's own scripts). Its final DEF (MD5
+1d8804055ecd6228c62d6a7f4d11fc9a) is byte for byte the one built in the
+working build, and ``runs/signoff.csv`` and ``runs/ir_map.png`` are this run's.
+The make target exited 0.
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 2579 s
+   PASS  mutants      2 of 2 items passed, 4297 s
+           note: all: 96.7% by the design's own bench alone, which is what binds at a release
+           note: survivor 6 (all): rtl/ecc_syndrome_queue.sv:124: u_queue.grant[1] stuck at 1 in 'grant != 8'd0', in the logic of u_queue.write_data (Yosys's $reduce_bool, pin A, bit 1 of 8)
+           note: survivor 104 (control): rtl/ecc_syndrome_queue.sv:178: 'write_pointer[5:0] == 6'(entry)' inverted in 'store[0] && write_pointer[5:0] == 6'(entry)', in the logic of u_queue.tags
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  faults       12 of 12 items passed, 1308 s
+   N/A   record       21 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS sakaraha_ecc: 30 passed; not applicable: frozen, antenna, levels, record
+
+Items of the same run's ``report.json``, by check and item:
+
+.. code-block:: text
+
+   slack  setup/func/SS        0.015882 ns, g_dec[0].u_decoder.g_group[3].gamma_fold[13]$_DFF_P_/QN to g_dec[0].u_decoder.delta[7][4]$_DFFE_PP_/D
+   slack  output_setup/func/SS 0.055668 ns, g_port[1].u_out.read_select[2]$_DFFE_PP_/QN to out_tdata[253]
+   slack  hold/func/FF         0.012948 ns, g_lane[4].u_lane.row_low[7]$_DFFE_PP_/QN to g_lane[4].u_lane.in_data[0]$_DFFE_PP_/SI
+   slack  recovery/func/SS     0.052873 ns, rst_n to u_core_reset.release_stage[1]$_DFF_PN0_/RESETN
+   ir     drop/VDD             0.73457 % (at most 2.4), 5.14 mV at g_lane[7].u_lane.u_buf_lo.u_ram
+   ir     drop/VSS             0.77614 % (at most 2.4), 5.43 mV at g_lane[7].u_lane.u_buf_lo.u_ram
+   goals  setup_slack_ns       0.015882 (at least 0.015645)
+   goals  hold_slack_ns        0.012948 (at least 0.010882)
+   goals  ir_drop_pct          0.77614 (at most 0.77671)
+
+The mutant check still counts mutants 6 and 104 as survivors, with the probe
+build in. It mutates a flattened copy of the design, in which the queue is no
+module of its own, so the checker that ``tb/queue_probes.sv`` binds to the
+queue module never sees the mutated logic. The probe build caught both only
+on mutations made by hand in the RTL ("The first whole sign-off run" above).
+Both bars are met (29 of 30 and 19 of 20), and the two survivors stay listed
+as weaknesses: the write register's enable costs only power, and a swapped
+tag does not show at the main testbench's ports.
+
+The project's own scripts on the same build, all passing:
+
+.. code-block:: text
+
+   17176 of 17176 scan flops on 16 chains
+   SCAN SHIFT PASS
+   FIGURE full_load_cell_power_mw 41.096
+   FIGURE partial_load_share_pct 17.5
+   FIGURE idle_share_pct 3.2
+   POWER FIGURES PASS
+   VDD: worst drop 5.14 mV (0.73%) over 246691 pins
+   VSS: worst drop 5.43 mV (0.78%) over 246691 pins
+   IR MAP PASS
+   RESET XCHECK PASS
+   FIGURE cells 124645
+   FIGURE slvt_share_pct 15.9
+   FIGURE gated_flop_share_pct 99.1
+   FIGURE clock_cells_at_row_ends 0
+   OWN FIGURES PASS
+   clk: registers before output ports            823    306.5    319.9    338.5     32.0   (slow: count, min, mean, max, spread in ps)
+   clk: macro clock pins                          22    272.0    305.8    361.5     89.5
+   CLOCK REPORT DONE
+   slow   port_in   setup     16.60     16.59     -0.01  out_tready[0]      out_tready[0]
+   slow   port_out  setup      0.76      0.38     -0.38  out_tdata[253]     out_tdata[253]
+   fast   apb_in    hold      13.92     13.71     -0.21  apb_pwdata[1]      apb_pwdata[1]
+   MODEL CHECK PASS
+   FIGURE lane_stall_max_cycles 30
+   LANE STALL PASS
+
+The three model-check rows are the lowest setup and hold of every port group
+from a parent's view (flat block, then the timing model, in ps). Every unit
+bench passed as well.
+
+Release 1.3 against 1.2 and 1.0
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0
+     - release 1.2
+     - release 1.3 (this run)
+   * - setup at sign-off, ps
+     - +14.3
+     - +15.6, lane 7's accumulator to ``u_queue.u_mem0``
+     - +15.9, inside decoder 0
+   * - hold at sign-off (fast), ps
+     - +10.2
+     - +10.9
+     - +12.9
+   * - lowest port group from a parent's view, slow setup, ps
+     - -9.0 (output ports)
+     - +13.3 (output-port inputs); output-port outputs +24.8
+     - +0.4 (output-port outputs, ``out_tdata[253]``); output-port inputs +16.6
+   * - latency, cycles
+     - 34
+     - 34
+     - 37
+   * - gcell edges over capacity, first global route
+     - 6
+     - 257
+     - 9
+   * - wire length, um
+     - 807,659
+     - 1,067,528
+     - 899,867
+   * - router violations
+     - 0
+     - 0
+     - 0
+   * - cells synthesized, placed
+     - not kept here
+     - 103,800, 126,235
+     - 103,495, 124,645
+   * - cell area, um2
+     - not kept here
+     - 18,509.8
+     - 18,342.4
+   * - full-load standard-cell power, mW
+     - 42.532
+     - 42.495
+     - 41.096
+   * - idle and partial shares
+     - not kept here
+     - 2.9%, 17.7%
+     - 3.2%, 17.5%
+   * - total power (typical, workload), mW
+     - not kept here
+     - 154.0
+     - 153.9, of which clock 15.9
+   * - static drop at full load, VDD and VSS
+     - 0.893%, 0.857%
+     - 0.735%, 0.777%
+     - 0.735%, 0.776%
+   * - SLVT share, gated flops
+     - not kept here
+     - 15.5%, 99.1%
+     - 15.9%, 99.1%
+   * - mean clock insertion at the output ports' registers, macro clock pins' spread (slow), ps
+     - 331.6 (west entry), not kept here
+     - 349.6, 77.2
+     - 319.9, 89.5
+
+Release 1.0's and 1.2's figures are those of their records ("Release 1.2",
+``runs/history.rst``); "not kept here" marks a figure that no record in
+``runs/`` gives for release 1.0.
+
+The output ports' outputs lost 24.4 ps from a parent's view: +0.4 ps against
+release 1.2's +24.8 ps on the path from ``g_port[1].u_out.read_select[2]`` to
+``out_tdata[253]``. The flat block reads +55.7 ps on the same path with the
+clock reconvergence credit of its own tree, which a parent does not give, and
+the flow's repairs hold the port budgets only 35 ps tighter than the SDC for
+that reason. The output stages' RTL did not change, and the path was not
+traced further in this session. It still meets its budget, but a parent
+would see less margin than release 1.2 gave, which the release's conditions
+do not allow (no port group worse), so release 1.3's release run has not
+been made.
