@@ -11,10 +11,11 @@ hand each bad row's error syndrome to a closed-form row solver. Two 128-bit
 AXI4-Stream ports stream the corrected rows and a status beat. Configuration,
 counters and March C- BIST of the 19 SRAM macros are on APB.
 
-![Routed layout of release 1.2, cells coloured by unit](runs/layout.png)
+![Routed layout of release 1.3, cells coloured by unit](runs/layout.png)
 
-The picture (`make layout-picture`) is release 1.2's routed block, from the
-whole sign-off run of commit 1127e0a ("Static drop by ECO" in runs/). Cells are
+The picture (`make layout-picture`) is release 1.3's routed block, whose final
+DEF is byte for byte that of the whole sign-off run of commit cc7cd88
+("Release 1.3" in runs/); release 1.2's is in that commit's tree. Cells are
 coloured by unit (a logic cell without a unit in its name takes that of the
 nearest named cell it connects to). The 19 SRAM macros are outlined (lane
 buffers in the south band, the queue's three in the middle gap) and signal pins
