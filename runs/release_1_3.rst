@@ -165,6 +165,79 @@ final stage chose that register before it read the extracted parasitics. It
 now reads the constraints again after them and reports +9.1 ps, as the ECO
 stage does.
 
+Where the wire lies
+-------------------
+
+Routed length by the units that each net joins, on the final databases of
+release 1.2 (the build of commit 61932b2's record) and of this run, by a
+script run once from the project's unit attribution and not kept in the
+project. A chain of nets through buffers and inverters that no unit owns
+counts once, as one net with its whole length; "none" is a cell without a
+unit at a chain's end, mostly logic that the layout's timing repair added.
+Clock nets are counted apart. The totals are within 0.14% of sign-off's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - units joined
+     - release 1.2, um
+     - release 1.3, um
+     - change, um
+   * - lane and queue
+     - 170,457
+     - 45,770
+     - -124,687
+   * - decoder alone
+     - 167,162
+     - 159,247
+     - -7,915
+   * - lane alone
+     - 85,006
+     - 110,911
+     - +25,905
+   * - gather and none
+     - 77,032
+     - 69,936
+     - -7,096
+   * - gather alone
+     - 65,606
+     - 64,453
+     - -1,152
+   * - gather and output stage
+     - 65,582
+     - 63,804
+     - -1,778
+   * - decoder and none
+     - 64,830
+     - 82,724
+     - +17,894
+   * - lane and none
+     - 55,542
+     - 39,596
+     - -15,946
+   * - gather and lane
+     - 45,512
+     - 22,751
+     - -22,761
+   * - ``scan_en`` tree
+     - 30,696
+     - 27,836
+     - -2,860
+   * - all signal nets
+     - 1,014,609
+     - 854,195
+     - -160,414
+   * - clock nets
+     - 54,361
+     - 46,783
+     - -7,578
+
+The lanes' vectors to the queue were release 1.2's largest class of wire
+after the decoders' own, 17% of its signal wire, and 78% of what release 1.3
+saves is there. The lanes' own wire grew by 25,905 um, where their selects
+now stand. No release 1.0 database was read, so these
+figures do not split the 259,869 um that release 1.2 added over 1.0.
+
 The first whole sign-off run
 ----------------------------
 
