@@ -97,3 +97,6 @@ function checks run with seven jobs.
    * - c321518
      - 927 s (15 min 27 s)
      - clean clone, empty HOME
+   * - 2239235
+     - 1,362 s (22 min 42 s)
+     - clean clone, empty HOME, a layout trial running beside it; the first run with the unit benches and the lane stall check

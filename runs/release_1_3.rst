@@ -454,3 +454,25 @@ traced further in this session. It still meets its budget, but a parent
 would see less margin than release 1.2 gave, which the release's conditions
 do not allow (no port group worse), so release 1.3's release run has not
 been made.
+
+The output ports from a parent's view
+-------------------------------------
+
+One trial after the whole run: the ECO stage's setup repair held the port
+budgets 60 ps tighter instead of 35 ps, on the same routed database (the
+routing stage's first global route stayed at 9 edges). ``make check-model``
+then read the output ports' outputs at +5.7 ps flat and +5.4 ps from the
+timing model (slow setup, ``out_tdata[253]``), up from +0.8 and +0.4 ps, and
+sign-off's slack and electrical checks alone (``signoff run --only
+slack,electrical``) read setup +15.89 ps and hold +12.95 ps, both passing.
+The repair closed about 5 of the 24 ps that the port group lost against
+release 1.2, so it was not adopted. The path from the port's read select to
+``out_tdata`` loses 55 ps between the flat block and a parent's view, where
+the flow's repairs assume 35 ps, and why it loses more than in release 1.2
+is the next thing to trace. Until then release 1.3 is not released.
+
+CI
+--
+
+``.ci/run`` passed with an empty HOME on a clean clone of commit 2239235, in
+22 minutes 42 seconds, while a layout trial ran beside it.

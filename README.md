@@ -42,7 +42,8 @@ bus has 512 wires. A clean clone of commit cc7cd88 gave `SIGNOFF PASS
 sakaraha_ecc: 30 passed` with `make signoff SIGNOFF_FLAGS=--record`, and every
 own script passed (`runs/release_1_3.rst`). Its first global route leaves 9
 gcell edges over capacity (257 in 1.2), and its wires are 899,867 um against
-1.2's 1,067,528.
+1.2's 1,067,528. CI (`.ci/run`, empty HOME) passed on a clean clone of commit
+2239235 in 22 minutes 42 seconds.
 
 Release 1.3 is not released. Its release run has not been made, because a
 parent would see the output ports' outputs with +0.4 ps of setup slack where
