@@ -468,8 +468,19 @@ slack,electrical``) read setup +15.89 ps and hold +12.95 ps, both passing.
 The repair closed about 5 of the 24 ps that the port group lost against
 release 1.2, so it was not adopted. The path from the port's read select to
 ``out_tdata`` loses 55 ps between the flat block and a parent's view, where
-the flow's repairs assume 35 ps, and why it loses more than in release 1.2
-is the next thing to trace. Until then release 1.3 is not released.
+the flow's repairs assume 35 ps.
+
+A first reading of the model check's files points at the clock. A parent's
+view counts an output's budget from the early arrival at the register that
+the SDC counts from, and an input's from its late arrival
+(``scripts/check_timing_model.tcl``). That register's arrivals at the slow
+corner are 267.5 ps early and 319.8 ps late in release 1.3, against 285.5 and
+345.2 ps in release 1.2 (``slow_offsets.txt`` of each build). Release 1.3's
+faster tree therefore takes 17.9 ps from every output budget and gives 25.3 ps
+to every input budget: the output-port inputs went from +13.3 to +16.6 ps and
+the lane inputs from +43.9 to +72.8 ps. That accounts for most of the 24.4 ps
+that the output ports' outputs lost, and the rest was not traced. Until the
+output ports get their margin back, release 1.3 is not released.
 
 CI
 --
