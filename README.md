@@ -102,7 +102,9 @@ of that build (`runs/release_1_3.rst`). Release 1.3 has no release run yet.
   Release 1.3 leaves 9, near the lane band's top edge.
 - Release 1.3's output ports' outputs have +0.4 ps of setup slack from a
   parent's view (1.2: +24.8 ps), on `read_select` to `out_tdata[253]` of port
-  1. The cause was not traced.
+  1. A parent counts output budgets from the reference register's early clock
+  arrival, which release 1.3's faster tree moved 17.9 ps earlier
+  ("Release 1.3" in runs/).
 - Two mutants of release 1.3's queue survive the sign-off's mutant check (the
   write register's enable stuck on, the tag array's address compare
   inverted). A checker bound into the queue catches both on the RTL, but the
