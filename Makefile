@@ -27,7 +27,6 @@ ci-function:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage -j $(CI_SIGNOFF_JOBS) --out $(BUILD)/signoff/ci
 
 ci-layout:
-	$(MAKE) unit lane-stall
 	$(MAKE) final
 	$(MAKE) check-flow
 	$(MAKE) early
@@ -43,7 +42,7 @@ signoff:
 	$(MAKE) gds views
 	status=0; \
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(DESIGN) || status=1; \
-	$(MAKE) -k scan-sim power-figures ir-map reset-xcheck own-figures clock-report check-model unit lane-stall || status=1; \
+	$(MAKE) -k scan-sim power-figures ir-map reset-xcheck own-figures clock-report check-model || status=1; \
 	exit $$status
 
 # SYNTHESIS

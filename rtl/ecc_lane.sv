@@ -17,7 +17,7 @@ module ecc_lane #(
 
   output logic         syn_valid,
   input  logic         syn_grant,
-  output logic [63:0]  syn_beat,
+  output logic [191:0] syn_vector,
   output logic [1:0]   syn_slot,
 
   output logic         head_valid,
@@ -480,59 +480,28 @@ module ecc_lane #(
     end
   end
 
-  logic [191:0] vector;
-
   always_comb begin
     for (int k = 1; k <= 12; k++) begin
-      vector[16*k-1 -: 16] = accum[k];
+      syn_vector[16*k-1 -: 16] = accum[k];
     end
   end
 
   // CLEAN TEST
   logic frame_clean;
   logic syn_waiting;
-  logic last_beat;
   logic hold;
   logic hold_next;
   logic fifo_push;
 
-  assign frame_clean = (vector == '0);
+  assign frame_clean = (syn_vector == '0);
   assign fifo_push = fold_end;
-
-  // VECTOR BEATS
-  // The queue holds the grant for three cycles and takes one beat in each.
-  // Beat k is the slice that queue macro k stores.
-  logic [2:0] beat_select;          // one-hot: beat 0, 1, 2
-
-  assign last_beat = syn_grant & beat_select[2];
-
-  always_ff @(posedge lane_clk) begin
-    if (rst) begin
-      beat_select <= 3'b001;
-    end else if (syn_waiting && syn_grant) begin
-      beat_select <= {beat_select[1:0], beat_select[2]};
-    end
-  end
-
-  // The select must stay in the lane's strip, so its result is kept as a
-  // net of its own and not merged into the queue's select across the die.
-  (* keep *) logic [63:0] beat_data;
-
-  always_comb begin
-    beat_data = '0;
-    for (int k = 0; k < 3; k++) begin
-      beat_data = beat_data | ({64{beat_select[k]}} & vector[64*k +: 64]);
-    end
-  end
-
-  assign syn_beat = beat_data;
 
   always_ff @(posedge lane_clk) begin
     if (rst) begin
       syn_waiting <= 1'b0;
     end else if (fold_end) begin
       syn_waiting <= ~frame_clean;
-    end else if (last_beat) begin
+    end else if (syn_grant) begin
       syn_waiting <= 1'b0;
     end
   end
@@ -548,7 +517,7 @@ module ecc_lane #(
       hold_next = 1'b1;
     end else if (fold_end && frame_clean) begin
       hold_next = 1'b0;
-    end else if (syn_waiting && last_beat) begin
+    end else if (syn_waiting && syn_grant) begin
       hold_next = 1'b0;
     end
   end

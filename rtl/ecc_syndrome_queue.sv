@@ -9,7 +9,7 @@ module ecc_syndrome_queue #(
 
   input  logic [7:0]              syn_valid,
   output logic [7:0]              syn_grant,
-  input  logic [8*64-1:0]         syn_beat,
+  input  logic [8*192-1:0]        syn_vector,
   input  logic [8*2-1:0]          syn_slot,
 
   output logic [NUM_DECODERS-1:0] dec_valid,
@@ -51,37 +51,31 @@ module ecc_syndrome_queue #(
   );
 
   // ROUND-ROBIN ARBITER
-  // The grant is registered, so that the select toward the write register
-  // starts at a flop. A lane keeps its grant for three cycles, one beat in
-  // each, and is left out of the choice made in its last. Lanes above the
-  // last grant come first, then the rest from lane 0.
+  // The grant is registered, so that the 192-bit select toward the macros
+  // starts at a flop. The lane granted in this cycle still shows its vector
+  // and is left out of the next choice. Lanes above the last grant come
+  // first, then the rest from lane 0.
   logic [7:0] grant;
   logic [2:0] grant_lane;
-  logic [2:0] grant_beat;           // one-hot: beat 0, 1, 2 on the bus
   logic [7:0] above_last;           // lanes above the last grant
   logic [7:0] request;
   logic [7:0] request_high;
   logic [7:0] request_from;
-  logic       arbiter_free;
+  logic       write;
 
-  assign arbiter_free = (grant == 8'd0) | grant_beat[2];
   assign request = syn_valid & ~grant;
   assign request_high = request & above_last;
   assign request_from = (request_high != 8'd0) ? request_high : request;
-  assign grant_next = arbiter_free ? request_from & (~request_from + 8'd1) : grant;
+  assign grant_next = request_from & (~request_from + 8'd1);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       grant <= '0;
       grant_lane <= '0;
-      grant_beat <= 3'b001;
       above_last <= '0;
     end else begin
       grant <= grant_next;
-      if (grant != 8'd0) begin
-        grant_beat <= {grant_beat[1:0], grant_beat[2]};
-      end
-      if (arbiter_free && grant_next != 8'd0) begin
+      if (grant_next != 8'd0) begin
         for (int lane = 0; lane < 8; lane++) begin
           above_last[lane] <= (grant_next & ((8'd1 << lane) - 8'd1)) != 8'd0;
           if (grant_next[lane]) begin
@@ -93,43 +87,11 @@ module ecc_syndrome_queue #(
   end
 
   assign syn_grant = grant;
-
-  // WRITE REGISTER
-  // The beat selected from the lanes ends here, beside the macros' write
-  // pins, and is written in the next cycle.
-  logic [63:0] grant_data;
-  logic [1:0]  grant_slot;
-  logic [63:0] write_data;
-  logic [4:0]  write_tag;
-  logic [2:0]  write_beat;          // one-hot: beat 0, 1, 2 in the register
-
-  always_comb begin
-    grant_data = '0;
-    grant_slot = '0;
-    for (int lane = 0; lane < 8; lane++) begin
-      grant_data = grant_data | ({64{grant[lane]}} & syn_beat[64*lane +: 64]);
-      grant_slot = grant_slot | ({2{grant[lane]}} & syn_slot[2*lane +: 2]);
-    end
-  end
-
-  always_ff @(posedge queue_clk) begin
-    if (rst) begin
-      write_beat <= '0;
-    end else begin
-      write_beat <= {3{grant != 8'd0}} & grant_beat;
-    end
-  end
-
-  always_ff @(posedge queue_clk) begin
-    if (grant != 8'd0) begin
-      write_data <= grant_data;
-    end
-    if (grant != 8'd0 && grant_beat[0]) begin
-      write_tag <= {grant_lane, grant_slot};
-    end
-  end
+  assign write = (grant != 8'd0);
 
   // WRITE SIDE
+  logic [191:0] write_vector;
+  logic [1:0]   write_slot;
   logic [6:0]   write_pointer;      // one wrap bit above the address
   logic [6:0]   read_pointer;
   logic         read_pending;
@@ -137,35 +99,29 @@ module ecc_syndrome_queue #(
   logic [NUM_DECODERS-1:0] offer;
   logic [NUM_DECODERS-1:0] offer_next;
   logic         take;
-  logic         empty;
-  logic         bypass_first;
-  logic         bypass_held;
-  logic         bypass_last;
-  logic [2:0]   store;              // macro k takes beat k
+  logic         bypass;
+  logic         store;
 
-  // A vector that finds the queue empty and the offer register free goes
-  // straight into that register and never touches the macros. The choice is
-  // made at beat 0 and held, because a decoder's take during the later beats
-  // would otherwise send them to the offer register and split the vector.
-  // The macro enables come from local registers only.
-  assign take = (offer & dec_ready) != '0;
-  assign empty = (read_pointer == write_pointer) & ~read_pending & ~out_valid;
-  assign bypass_first = write_beat[0] & empty;
-  assign bypass_last = write_beat[2] & bypass_held;
-  assign store = write_beat & ~{bypass_held, bypass_held, bypass_first};
-
-  always_ff @(posedge queue_clk) begin
-    if (rst) begin
-      bypass_held <= 1'b0;
-    end else if (write_beat[0]) begin
-      bypass_held <= empty;
+  always_comb begin
+    write_vector = '0;
+    write_slot = '0;
+    for (int lane = 0; lane < 8; lane++) begin
+      write_vector = write_vector | ({192{grant[lane]}} & syn_vector[192*lane +: 192]);
+      write_slot = write_slot | ({2{grant[lane]}} & syn_slot[2*lane +: 2]);
     end
   end
+
+  // A vector that finds the queue empty and the offer register free goes
+  // straight into that register and never touches the macros. The macro
+  // enables come from local registers only, not from the decoders' ready.
+  assign take = (offer & dec_ready) != '0;
+  assign bypass = write & (read_pointer == write_pointer) & ~read_pending & ~out_valid;
+  assign store = write & ~bypass;
 
   always_ff @(posedge queue_clk) begin
     if (rst) begin
       write_pointer <= '0;
-    end else if (store[2]) begin
+    end else if (store) begin
       write_pointer <= write_pointer + 7'd1;
     end
   end
@@ -175,8 +131,8 @@ module ecc_syndrome_queue #(
 
   always_ff @(posedge queue_clk) begin
     for (int entry = 0; entry < 64; entry++) begin
-      if (store[0] && write_pointer[5:0] == 6'(entry)) begin
-        tags[entry] <= write_tag;
+      if (store && write_pointer[5:0] == 6'(entry)) begin
+        tags[entry] <= {grant_lane, write_slot};
       end
     end
   end
@@ -199,7 +155,7 @@ module ecc_syndrome_queue #(
         read_pointer <= read_pointer + 7'd1;
       end
       read_pending <= read;
-      if (read_pending || bypass_last) begin
+      if (read_pending || bypass) begin
         out_valid <= 1'b1;
       end else if (take) begin
         out_valid <= 1'b0;
@@ -214,23 +170,14 @@ module ecc_syndrome_queue #(
     end
   end
 
-  // The macros' read data is registered here before it leaves the queue. A
-  // bypass fills the register by thirds.
+  // The macros' read data is registered here before it leaves the queue.
   always_ff @(posedge queue_clk) begin
     if (read_pending) begin
       dec_vector <= read_vector;
       {dec_lane, dec_slot} <= read_tag;
-    end else begin
-      if (bypass_first) begin
-        dec_vector[63:0] <= write_data;
-        {dec_lane, dec_slot} <= write_tag;
-      end
-      if (write_beat[1] && bypass_held) begin
-        dec_vector[127:64] <= write_data;
-      end
-      if (bypass_last) begin
-        dec_vector[191:128] <= write_data;
-      end
+    end else if (bypass) begin
+      dec_vector <= write_vector;
+      {dec_lane, dec_slot} <= {grant_lane, write_slot};
     end
   end
 
@@ -274,9 +221,9 @@ module ecc_syndrome_queue #(
   // MACROS
   sram_2p_64x64 u_mem0 (
     .clk         (queue_clk),
-    .wen         (store[0]),
+    .wen         (store),
     .waddr       (write_pointer[5:0]),
-    .wdata       (write_data),
+    .wdata       (write_vector[63:0]),
     .ren         (read),
     .raddr       (read_pointer[5:0]),
     .rdata       (read_vector[63:0]),
@@ -293,9 +240,9 @@ module ecc_syndrome_queue #(
 
   sram_2p_64x64 u_mem1 (
     .clk         (queue_clk),
-    .wen         (store[1]),
+    .wen         (store),
     .waddr       (write_pointer[5:0]),
-    .wdata       (write_data),
+    .wdata       (write_vector[127:64]),
     .ren         (read),
     .raddr       (read_pointer[5:0]),
     .rdata       (read_vector[127:64]),
@@ -312,9 +259,9 @@ module ecc_syndrome_queue #(
 
   sram_2p_64x64 u_mem2 (
     .clk         (queue_clk),
-    .wen         (store[2]),
+    .wen         (store),
     .waddr       (write_pointer[5:0]),
-    .wdata       (write_data),
+    .wdata       (write_vector[191:128]),
     .ren         (read),
     .raddr       (read_pointer[5:0]),
     .rdata       (read_vector[191:128]),
@@ -337,7 +284,7 @@ module ecc_syndrome_queue #(
   logic [NUM_DECODERS-1:0] offer_from;
   logic                    holding;
 
-  assign holding = read_pending | bypass_last | (out_valid & ~take);
+  assign holding = read_pending | bypass | (out_valid & ~take);
   assign offer_from = dec_ready & ~offer;
 
   always_comb begin
@@ -352,29 +299,20 @@ module ecc_syndrome_queue #(
 
   assign dec_valid = offer;
 
-  assign idle = empty & (grant == 8'd0) & (write_beat == 3'b000);
+  assign idle = (read_pointer == write_pointer) & ~read_pending & ~out_valid & ~write;
 
-  // A grant meets a waiting vector, and the lane withdraws it after its
-  // third beat, so no vector is written twice.
+  // A grant meets a waiting vector, and the lane withdraws it in the next
+  // cycle, so no vector is written twice.
   for (genvar lane = 0; lane < 8; lane++) begin : g_check
     assert property (@(posedge clk) disable iff (rst !== 1'b0)
       grant[lane] |-> syn_valid[lane]);
 
     assert property (@(posedge clk) disable iff (rst !== 1'b0)
-      grant[lane] && grant_beat[2] |=> !syn_valid[lane]);
-
-    assert property (@(posedge clk) disable iff (rst !== 1'b0)
-      grant[lane] && !grant_beat[2] |=> grant[lane]);
+      grant[lane] |=> !syn_valid[lane]);
   end
-
-  assert property (@(posedge queue_clk) disable iff (rst !== 1'b0)
-    write_beat[0] |=> write_beat[1]);
-
-  assert property (@(posedge queue_clk) disable iff (rst !== 1'b0)
-    write_beat[1] |=> write_beat[2]);
 
   // At most 24 frames wait, so the 64 entries never fill.
   assert property (@(posedge queue_clk) disable iff (rst !== 1'b0)
-    store[2] |-> (write_pointer - read_pointer) != 7'd64);
+    store |-> (write_pointer - read_pointer) != 7'd64);
 
 endmodule

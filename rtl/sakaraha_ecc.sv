@@ -151,7 +151,7 @@ module sakaraha_ecc #(
   // LANES
   logic [7:0]       syn_valid;
   logic [7:0]       syn_grant;
-  logic [8*64-1:0]  syn_beat;
+  logic [8*192-1:0] syn_vector;
   logic [8*2-1:0]   syn_slot;
   logic [7:0]       head_valid;
   logic [15:0]      head_slot;
@@ -181,7 +181,7 @@ module sakaraha_ecc #(
       .bist_active    (bist_active),
       .syn_valid      (syn_valid[n]),
       .syn_grant      (syn_grant[n]),
-      .syn_beat       (syn_beat[64*n +: 64]),
+      .syn_vector     (syn_vector[192*n +: 192]),
       .syn_slot       (syn_slot[2*n +: 2]),
       .head_valid     (head_valid[n]),
       .head_slot      (head_slot[2*n +: 2]),
@@ -225,7 +225,7 @@ module sakaraha_ecc #(
     .bist_active (bist_active),
     .syn_valid   (syn_valid),
     .syn_grant   (syn_grant),
-    .syn_beat    (syn_beat),
+    .syn_vector  (syn_vector),
     .syn_slot    (syn_slot),
     .dec_valid   (dec_valid),
     .dec_ready   (dec_ready),

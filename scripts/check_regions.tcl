@@ -6,12 +6,10 @@ source flow/sakaraha_ecc/regions.tcl
 # PLANNED DENSITIES
 # The specification's ceiling for each region, every cell counted: the unit's
 # synthesized area grown by 1.12, as release 1.0 grew to placement, over the
-# region's rows, rounded up and taken alike for the units of a kind. The lanes
-# are held to a point more: repair buffers and the gathers' cells spread into
-# a lane's column from the gather's box beside it.
+# region's rows, rounded up and taken alike for the units of a kind.
 set planned {
     apb 0.67 output0 0.70 output1 0.70 queue 0.60
-    lane0 0.69 lane1 0.69 lane2 0.69 lane3 0.69 lane4 0.69 lane5 0.69 lane6 0.69 lane7 0.69
+    lane0 0.68 lane1 0.68 lane2 0.68 lane3 0.68 lane4 0.68 lane5 0.68 lane6 0.68 lane7 0.68
     gather0 0.70 gather1 0.70 decoder0 0.69 decoder1 0.69
 }
 set min_share 0.90                  ;# of a unit's cells inside its region

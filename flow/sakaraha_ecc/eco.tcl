@@ -176,10 +176,6 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 set_opt_config -limit_sizing_leakage $eco_leakage_limit
-# test_mode has no port buffer, because case analysis holds it, and its net
-# is held from placement on. Synthesis may spread its loads over the die, so
-# this repair may buffer it for slew.
-[[$block findBTerm test_mode] getNet] setDoNotTouch 0
 repair_design
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
 # Hold is repaired on the port budgets as written, so that a pad on an input's

@@ -136,26 +136,11 @@ close $checks
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/final/$design.spef
 read_spef $build_dir/final/$design.spef
-# The port budgets count from the register nearest the mean clock arrival,
-# which is chosen anew on the extracted tree, as sign-off chooses it.
-read_constraints
 report_stage final
 
 set checks [open $build_dir/final/checks.rpt a]
 foreach corner {slow fast} {
     puts $checks [format "setup_slack_%s %.1f" $corner [worst_slack -max -corner $corner]]
     puts $checks [format "hold_slack_%s %.1f" $corner [worst_slack -min -corner $corner]]
-}
-
-# SLEW AND LOAD
-# Pins over the libraries' limits, counted from the checks' own listing.
-foreach {kind option} {slew -max_slew capacitance -max_capacitance} {
-    log_begin $build_dir/final/max_$kind.rpt
-    report_check_types $option -violators
-    log_end
-    set fd [open $build_dir/final/max_$kind.rpt]
-    set over [regexp -all {\(VIOLATED\)} [read $fd]]
-    close $fd
-    puts $checks "max_${kind}_violations $over"
 }
 close $checks

@@ -10,9 +10,8 @@ set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
 # OUTLINE
-# The die is release 1.2's, 557 rows high at 2:1, so that the parent's slot
-# and the region plan stay. The synthesized cells and the macros must fill its
-# core to the starting utilization within half a point.
+# Core area from the synthesized cells and the macros at the starting
+# utilization, die at 2:1.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -24,14 +23,11 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
+set core_target [expr {($cell_area + $macro_area) / $utilization}]
+set core_height [expr {(-2.0 * $core_margin + sqrt(4.0 * $core_margin ** 2 + 8.0 * $core_target)) / 4.0}]
 set row_height 0.27
-set die_height [expr {$die_rows * $row_height}]
+set die_height [expr {ceil(($core_height + 2 * $core_margin) / $row_height) * $row_height}]
 set die_width [expr {2.0 * $die_height}]
-set core_area [expr {($die_width - 2 * $core_margin) * ($die_height - 2 * $core_margin)}]
-if {abs(($cell_area + $macro_area) / $core_area - $utilization) > 0.005} {
-    error [format "floorplan: cells and macros fill %.1f%% of the core, not %.0f%%" \
-        [expr {100 * ($cell_area + $macro_area) / $core_area}] [expr {100 * $utilization}]]
-}
 initialize_floorplan -site $site \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]

@@ -68,18 +68,6 @@ proc assign_units {block} {
             }
         }
     }
-    # A lane's beat select drives the queue's select from the lane's strip.
-    # Its outputs are kept nets in the netlist, and their drivers stay with
-    # the lane, since the queue's write register would claim them first.
-    foreach net [$block getNets] {
-        if {![regexp {^g_lane\[(\d+)\]\.u_lane\.beat_data\[} [string map {\\ ""} [$net getName]] -> index]} continue
-        foreach term [$net getITerms] {
-            set name [[$term getInst] getName]
-            if {[$term isOutputSignal] && ![dict exists $units $name] && [synthesized_logic $name]} {
-                dict set units $name lane$index
-            }
-        }
-    }
     foreach direction {back forward} {
         set frontier [dict keys $units]
         while {[llength $frontier]} {

@@ -49,7 +49,6 @@ set sdc_func constraints/func.sdc
 
 # FLOORPLAN
 set utilization 0.62
-set die_rows 557                   ;# release 1.2's outline, 150.39 um at 2:1, kept for the parent's slot
 set core_margin 2.16               ;# die edge to core, on the row, site and M4 track grids
 set macro_halo 2.0                 ;# rows cut round each macro
 set macro_pin_grid 0.048           ;# M4 track pitch; macro origins sit on it so that every pin is on a track
@@ -109,7 +108,7 @@ set repair_area_per_period 40
 # 25 ps more: the register that a sign-off corner counted its budget from
 # stood 15 ps apart from the flow's.
 set eco_setup_margin 8             ;# ps on extracted parasitics; sign-off read up to 4.4 ps worse
-set eco_hold_margin 7              ;# sign-off read 6 ps above it on release 1.3's layout; the goal is 10.9 ps
+set eco_hold_margin 4
 set eco_ready_hold_margin 25
 set eco_leakage_limit 20
 

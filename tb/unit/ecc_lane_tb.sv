@@ -5,7 +5,6 @@ module ecc_lane_tb;
   localparam int Beats = 272;
   localparam int Rows = 68;
   localparam int VectorFrames = 8;
-  localparam int FileFrames = 16;    // frames in the vector files, of which the first eight are sent
 
   // CLOCK AND RESET
   logic clk = 1'b0;
@@ -23,7 +22,7 @@ module ecc_lane_tb;
   logic         bist_active = 1'b0;
   logic         syn_valid;
   logic         syn_grant = 1'b0;
-  logic [63:0]  syn_beat;
+  logic [191:0] syn_vector;
   logic [1:0]   syn_slot;
   logic         head_valid;
   logic [1:0]   head_slot;
@@ -55,7 +54,7 @@ module ecc_lane_tb;
     .bist_active    (bist_active),
     .syn_valid      (syn_valid),
     .syn_grant      (syn_grant),
-    .syn_beat       (syn_beat),
+    .syn_vector     (syn_vector),
     .syn_slot       (syn_slot),
     .head_valid     (head_valid),
     .head_slot      (head_slot),
@@ -82,8 +81,8 @@ module ecc_lane_tb;
   );
 
   // VECTORS
-  logic [31:0] beats [FileFrames * Beats];
-  logic [15:0] outer [FileFrames * 12];
+  logic [31:0] beats [VectorFrames * Beats];
+  logic [15:0] outer [VectorFrames * 12];
 
   int errors = 0;
 
@@ -185,35 +184,21 @@ module ecc_lane_tb;
   end
 
   // QUEUE MODEL
-  // The grant is held for three cycles and the lane shows beat k in the k-th
-  // of them. The vector is put together from the three beats.
   initial begin
     forever begin
       @(negedge clk);
       if (!rst && syn_valid && !syn_grant) begin
-        int           frame;
-        logic [191:0] vector;
-        logic [191:0] expected;
+        int frame;
+        repeat ($urandom_range(grant_delay_max)) @(negedge clk);
         check(vector_frames.size() > 0, "vector with no errored frame sent");
-        frame = (vector_frames.size() > 0) ? vector_frames.pop_front() : -1;
-        expected = (frame >= 0) ? expected_vector(frame) : '0;
-        repeat ($urandom_range(grant_delay_max)) begin
-          check(syn_beat == expected[63:0], $sformatf("beat 0 of frame %0d not shown while it waits: %h", frame, syn_beat));
-          @(negedge clk);
+        if (vector_frames.size() > 0) begin
+          frame = vector_frames.pop_front();
+          check(syn_vector == expected_vector(frame),
+                $sformatf("outer syndromes of frame %0d: %h", frame, syn_vector));
         end
-        for (int k = 0; k < 3; k++) begin
-          syn_grant = 1'b1;
-          #0.1;
-          check(syn_valid, $sformatf("syn_valid low in granted beat %0d of frame %0d", k, frame));
-          vector[64*k +: 64] = syn_beat;
-          @(negedge clk);
-        end
+        syn_grant = 1'b1;
+        @(negedge clk);
         syn_grant = 1'b0;
-        #0.1;
-        check(!syn_valid, $sformatf("syn_valid high after the third beat of frame %0d", frame));
-        if (frame >= 0) begin
-          check(vector == expected, $sformatf("outer syndromes of frame %0d: %h", frame, vector));
-        end
       end
     end
   end
