@@ -193,7 +193,8 @@ CHECK_DEF ?= $(FLOW)/place/$(DESIGN).def
 
 check-floorplan: $(FLOW)/place/$(DESIGN).odb
 	CHECK_FLOORPLAN_DEF=$(FLOW)/floorplan/$(DESIGN).def CHECK_DEF=$(CHECK_DEF) \
-		CHECK_CONGESTION=$(wildcard $(FLOW)/route/congestion.rpt) \
+		CHECK_CONGESTION=$(if $(wildcard $(FLOW)/route/$(DESIGN).odb),$(FLOW)/route/first_congestion.rpt) \
+		CHECK_CONGESTION_REPAIRED=$(if $(wildcard $(FLOW)/route/$(DESIGN).odb),$(FLOW)/route/congestion.rpt) \
 		$(LAYOUT) scripts/check_floorplan.tcl > $(CHECK_DEF:.def=.check.log) 2>&1; \
 		status=$$?; grep -E "^(pass|pending|FAIL|SUMMARY|lane band|west column|apb_pclk|region|outside|congestion)" $(CHECK_DEF:.def=.check.log); exit $$status
 

@@ -169,32 +169,42 @@ verdict [expr {[lindex $worst_control 0] <= $control_reach}] [format "output sta
     $control_reach {*}$worst_control]
 
 # CONGESTION BY REGION
-# With CHECK_CONGESTION naming the global router's congestion report, each
+# CHECK_CONGESTION names the report of the routing stage's first global
+# route, which proves the plan, and CHECK_CONGESTION_REPAIRED that of the
+# incremental route after its timing repair, which is only reported. Each
 # gcell edge over its adjusted capacity is counted where its centre lies.
+proc congestion_by_region {file} {
+    global block
+    set band_top [expr {[tcl::mathfunc::max {*}[lmap inst [$block getInsts] {
+        expr {[[$inst getMaster] isBlock] && [string match g_lane* [$inst getName]] ? [um [[$inst getBBox] yMax]] : 0}
+    }]]}]
+    set edges [dict create]
+    set fd [open $file]
+    while {[gets $fd line] >= 0} {
+        if {![regexp {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $line -> x1 y1 x2 y2]} continue
+        set region [region_at [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]]
+        if {$region eq ""} {
+            set region [expr {($y1 + $y2) / 2 < $band_top ? "none (lane band)" : "none (north band)"}]
+        }
+        dict incr edges $region
+    }
+    close $fd
+    return $edges
+}
+
+proc report_congestion {label file edges} {
+    puts "congestion: [tcl::mathop::+ 0 {*}[dict values $edges]] entries over capacity at the $label ($file)"
+    foreach {region count} [lsort -stride 2 -index 1 -integer -decreasing $edges] {
+        puts [format "congestion: %-18s %5d" $region $count]
+    }
+}
+
 if {[info exists ::env(CHECK_CONGESTION)] && $::env(CHECK_CONGESTION) ne ""} {
     if {![file readable $::env(CHECK_CONGESTION)]} {
         verdict 0 "congestion report $::env(CHECK_CONGESTION) readable"
     } else {
-        set fd [open $::env(CHECK_CONGESTION)]
-        set edges [dict create]
-        set read 0
-        set band_top [expr {[tcl::mathfunc::max {*}[lmap inst [$block getInsts] {
-            expr {[[$inst getMaster] isBlock] && [string match g_lane* [$inst getName]] ? [um [[$inst getBBox] yMax]] : 0}
-        }]]}]
-        while {[gets $fd line] >= 0} {
-            if {![regexp {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $line -> x1 y1 x2 y2]} continue
-            incr read
-            set region [region_at [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]]
-            if {$region eq ""} {
-                set region [expr {($y1 + $y2) / 2 < $band_top ? "none (lane band)" : "none (north band)"}]
-            }
-            dict incr edges $region
-        }
-        close $fd
-        puts "congestion: $read gcell edges over capacity in $::env(CHECK_CONGESTION)"
-        foreach {region count} [lsort -stride 2 -index 1 -integer -decreasing $edges] {
-            puts [format "congestion: %-18s %5d" $region $count]
-        }
+        set edges [congestion_by_region $::env(CHECK_CONGESTION)]
+        report_congestion "first global route" $::env(CHECK_CONGESTION) $edges
         # A region planned above release 1.0's fullest (60.6%) is proven only by
         # a routed layout with no gcell edge over capacity in it.
         set crowded {}
@@ -204,6 +214,15 @@ if {[info exists ::env(CHECK_CONGESTION)] && $::env(CHECK_CONGESTION) ne ""} {
             }
         }
         verdict [expr {[llength $crowded] == 0}] \
-            "no gcell edge over capacity in a region planned above 60.6% ([join $crowded {, }])" floorplan:regions_proof
+            "no gcell edge over capacity at the first global route in a region planned above 60.6% ([join $crowded {, }])" \
+            floorplan:regions_proof
+    }
+}
+if {[info exists ::env(CHECK_CONGESTION_REPAIRED)] && $::env(CHECK_CONGESTION_REPAIRED) ne ""} {
+    if {![file readable $::env(CHECK_CONGESTION_REPAIRED)]} {
+        puts "congestion: no report of the route after repair ($::env(CHECK_CONGESTION_REPAIRED)), which the router writes only with an edge over capacity"
+    } else {
+        report_congestion "route after repair, not judged" $::env(CHECK_CONGESTION_REPAIRED) \
+            [congestion_by_region $::env(CHECK_CONGESTION_REPAIRED)]
     }
 }

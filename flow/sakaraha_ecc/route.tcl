@@ -14,7 +14,15 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3 0.3
 set_global_routing_layer_adjustment M4-$max_routing_layer 0.15
+# The router writes its report again at the incremental route below, and the
+# plan's proof reads the first. It writes none when no edge is over capacity,
+# and the floorplan check then fails on the missing file, since that can't be
+# told from a lost report.
+file delete $build_dir/route/congestion.rpt $build_dir/route/first_congestion.rpt
 global_route -congestion_report_file $build_dir/route/congestion.rpt
+if {[file exists $build_dir/route/congestion.rpt]} {
+    file rename $build_dir/route/congestion.rpt $build_dir/route/first_congestion.rpt
+}
 estimate_parasitics -global_routing
 
 # REPAIR ON GLOBAL ROUTES
