@@ -34,7 +34,7 @@ test or run that covers it. Run names are those of the top-level testbench
    * - R4
      - Eight lanes finishing together overwrite vectors that wait for the queue, and the 192-bit entry leaves no room for tags.
      - medium
-     - A lane holds ``lane_tready`` low until the queue has taken its vector, and tags sit in a 64 x 5 flop array.
+     - A lane holds ``lane_tready`` low while its vector waits for a grant, and tags sit in a 64 x 5 flop array.
      - bench run ``test=saturate`` (lanes aligned, every frame in error, every frame checked)
    * - R5
      - A core reset in mid-frame misframes the rest of the frame, a synchronously reset ``lane_tready`` still completes a handshake on the reset edge, and the core's configuration falls back to defaults.
@@ -135,7 +135,7 @@ fail on the RTL were missing rules of the specification, which now states them.
    * - L6
      - A registered grant to a lone lane could repeat and queue its vector twice.
      - medium
-     - None needed: the lane withdraws ``syn_valid`` after its grant (after its last beat since the vectors move in beats). Assertions now check both rules.
+     - None needed: the lane withdraws ``syn_valid`` after its grant. Assertions now check both rules.
      - queue assertions in every bench run (they act in the four-state simulator only)
    * - L7
      - A runt ``rst_n`` pulse could leave the synchronized reset high for one cycle, too short for gated flops.
@@ -145,7 +145,7 @@ fail on the RTL were missing rules of the specification, which now states them.
    * - L8
      - The latency table's rows did not follow the pipelines.
      - low
-     - Rows re-derived from a traced frame: 34 cycles (37 with the vectors in beats, U3).
+     - Rows re-derived from a traced frame: 34 cycles.
      - bench run ``test=latency``
    * - L9
      - A snapshot write meeting a core reset could renew the snapshot and still end with an error.
@@ -193,12 +193,11 @@ specification's floorplan, and each case is covered by the layout runs of
      - The static drop at full load is held at release 1.0's, 0.893% on VDD and 0.858% on VSS. Release 1.1's layout missed it on VSS (0.904%), at a clock leaf buffer on a row end beyond the last M5 strap and at lane 7's lower macro; release 1.2 adds a supply ECO on the routed database: the macros' M5 straps at 1.08 um in place of 2.16 um, and clock cells moved off row ends beyond half a strap pitch ("Static drop by ECO" in runs/).
      - the ``ir_drop_pct`` goal of the whole sign-off run and ``make ir-map`` (each rail's ceiling): release 1.2's whole run reads 0.73% on VDD and 0.78% on VSS; ``make own-figures`` fails on a clock cell at a row end beyond the straps' reach (seen failing on release 1.1's database with 170 such cells)
 
-The change that moves the syndrome vectors from the lanes to the queue in
-64-bit beats was reviewed as a plan before its RTL was written (cases U1 to
-U4). The fixes are in the RTL, the specification, the interface note and the
-integration notes. The unit tests and the testbench's runs in the last column
-have been run on the RTL with the beats. The layout's and sign-off's items
-are marked where they stand.
+Release 1.3 moved the syndrome vectors from the lanes to the queue in
+64-bit beats, and its plan was reviewed before its RTL was written (cases U1
+to U4). Release 1.3 is not released, and main's head carries release 1.2's
+RTL again, so the fixes, tests and runs below stand at commit 6ea110b
+("Release 1.3" in runs/), where each test was run on the RTL with the beats.
 
 .. list-table::
    :header-rows: 1
@@ -218,7 +217,7 @@ are marked where they stand.
      - A beat register and a three-to-one select add about 34.5 um2 to each lane's strip of 748 um2 of rows, and raise the lanes' planned densities from 63.7 to 66.8% to 68.8 to 71.9%, over the 68% ceiling.
      - medium
      - No beat register in the lane, because the accumulators are flops already, so a lane grows by the select alone (about 11 um2). The lane band was planned again from the new synthesized areas (lanes 434 to 452 um2, 65.0 to 67.7% planned), and the lanes joined the routed proof.
-     - ``make check-floorplan`` on release 1.3's placed layout (0 failed): every region within its ceiling, lane 1 the fullest lane at 68.9% against a ceiling moved from 68% to 69%, because repair buffers and gather 0's cells spread into its column from the gather's box beside it, and wider lane columns raised the first global route's overflow from 9 to 47 edges. The routed proof: 9 of the routing stage's 10 entries lie in regions planned above 60.6% (gather 0 5, decoder 0 3, gather 1 1, none in a lane's), so it stays open as ``floorplan:regions_proof`` in ``tb/pending`` ("Release 1.3" in runs/)
+     - ``make check-floorplan`` on release 1.3's placed layout (0 failed): every region within its ceiling, lane 1 the fullest lane at 68.9% against a ceiling moved from 68% to 69%, because repair buffers and gather 0's cells spread into its column from the gather's box beside it, and wider lane columns raised the first global route's overflow from 9 to 47 edges. The routed proof: the first global route leaves 1 of its 9 entries in a region planned above 60.6% (decoder 0), and the route after repair 9 of 10, so the proof did not close and release 1.3 was not released ("Release 1.3" in runs/)
    * - U3
      - The worst setup path (``g_lane[7].u_lane.accum[2][4]`` to ``u_queue.u_mem0``, +15.6 ps) still starts in lane 7's strip, runs about 140 um and through the eight-way select, and each select output would also feed the three macros' write pins and three offer-register flops across at least 56 um of the macro column.
      - medium

@@ -15,50 +15,23 @@ rebuilt by make from a clean checkout, and the views committed in
 ``views/`` matched the whole run's rebuilt views. Release 1.2's whole
 sign-off and its release run both pass ("Release 1.2" in runs/).
 
-Changes from 1.2
-----------------
+Release 1.3, not released
+-------------------------
 
-Release 1.3 changes the RTL inside the block: each lane hands its outer
-syndrome vector to the queue in three beats of 64 bits, in place of one of
-192 bits, to relieve the congestion around the queue ("Sakaraha-ECC
-specification", RTL freeze). The ports, the registers and the port budgets
-are unchanged. A parent sees two changes:
+Release 1.3 (commit 6ea110b) moved each lane's outer syndrome vector to the
+queue in three beats of 64 bits, to relieve the congestion around the queue.
+It passed a whole sign-off, but it is not released, and main's head carries
+release 1.2's design again ("Release 1.3" in runs/). The views in ``views/``
+are release 1.2's, the same as those of commit 1127e0a. A parent that had
+read release 1.3's notes should know what it would have changed:
 
-- At the end of an errored frame a lane holds ``lane_tready`` low until the
-  queue has taken its vector, and the queue now takes one every three cycles
-  in round-robin order, where release 1.2 took one a cycle. When all eight
-  lanes end a frame in the same cycle, the k-th lane taken (k = 0 to 7) holds
-  ``lane_tready`` low for 9 + 3k cycles after its last beat, 30 for the last,
-  against 7 + k (14 for the last) in release 1.2. A sequencer at channel rate
-  gathers about 19 beats of data in those 30 cycles. A lane at
-  channel rate has about 160 cycles of slack in each frame, so the frame
-  interval holds.
-- The latency from a frame's last beat in to its first corrected row out is
-  37 cycles of the 40 allowed, against 34 in release 1.2 (the locked
-  testbench's latency run).
-  The two extra beats and the queue's write register add the three cycles.
-
-Release 1.3's layout (commit cc7cd88) passed a whole sign-off from a clean
-clone, and every project check passed ("Release 1.3" in runs/). Against
-release 1.2 it gives the parent:
-
-- Setup +15.9 ps and hold +12.9 ps at sign-off (1.2: +15.6 and +10.9 ps),
-  the static drop at full load 0.735% on VDD and 0.776% on VSS (0.735% and
-  0.777%), and 41.1 mW of standard-cell power at full load (42.5 mW).
-- The same outline (300.78 x 150.39 um), pin edges and port budgets, with
-  the output pins placed again over their strips as in 1.2, so pin positions
-  move within their ranges (``views/sakaraha_ecc.lef``). The clock
-  arrival that the budgets count from is 294.3 ps at the slow corner and
-  186.0 ps at the fast (1.2: 313.4 and 203.4 ps).
-- From a parent's view every port group meets its budget, but the output
-  ports' outputs keep +0.4 ps of setup at the slow corner, against +24.8 ps
-  in release 1.2 (``out_tdata[253]``, timing model and flat block within
-  0.4 ps). A parent therefore has no margin on those paths.
-
-Release 1.3 is not released, because of that last point: the signed-off,
-released version remains 1.2 (commit 1127e0a), and every figure in the
-sections below is release 1.2's. The views in ``views/`` on main's head are
-release 1.3's, so a parent takes release 1.2's views from commit 1127e0a.
+- When all eight lanes end an errored frame in the same cycle, the k-th lane
+  taken would hold ``lane_tready`` low for 9 + 3k cycles after its last beat
+  (30 for the last), against 7 + k (14) in release 1.2, and the latency
+  would be 37 cycles against 34.
+- From a parent's view the output ports' outputs would keep +0.4 ps of
+  setup at the slow corner (``out_tdata[253]``), against +24.8 ps in
+  release 1.2.
 
 Changes from 1.1
 ----------------

@@ -14,9 +14,8 @@ of ``clk`` where ``lane_tvalid`` and ``lane_tready`` are both high. A frame is
 
 - ``lane_tready`` is low while the core is in reset, before the configuration
   has been fetched after a core reset, while the lane is disabled (taken at a
-  frame boundary), during BIST, while no slot of the lane is free, and from
-  the end of an errored frame until the queue has taken its syndrome vector
-  (below).
+  frame boundary), during BIST, while no slot of the lane is free, and while
+  the lane's previous syndrome vector waits for the queue.
 - ``lane_tready`` is also low on a quiet lane, one that holds no frame and
   had ``lane_tvalid`` low in the cycle before. When ``lane_tvalid`` rises on
   such a lane in cycle c, ``lane_tready`` rises in cycle c+2 and the first beat
@@ -30,14 +29,6 @@ of ``clk`` where ``lane_tvalid`` and ``lane_tready`` are both high. A frame is
 - A dropped frame takes no sequence number. The status beat's sequence number
   counts the complete frames of the lane from 0 after a core reset, so it
   equals the lane's ``FRAMES_IN`` count before the frame.
-
-The queue takes the lanes' syndrome vectors one every three cycles, in
-round-robin order: the lanes above the one taken last come first, then the
-rest from lane 0, and after a core reset the order starts at lane 0. When all
-eight lanes end an errored frame in the same cycle, the k-th lane taken
-(k = 0 to 7) holds ``lane_tready`` low for 9 + 3k cycles after its last beat,
-30 cycles for the last (``make lane-stall``). A lane at channel rate has about 160 cycles of
-slack in each frame, so this stall does not lower its frame rate.
 
 Output ports
 ------------
@@ -191,7 +182,7 @@ Requests that meet
    * - input row write and port read on one lane buffer in one cycle
      - the write goes first; the lane takes no read request in the cycle before a possible row write, so the read is taken one cycle later
    * - several lanes' vectors on the queue in one cycle
-     - one every three cycles in round-robin order; each lane holds ``lane_tready`` low until its vector has been taken (Lanes)
+     - one a cycle in round-robin order; the others hold ``lane_tready`` low until granted
    * - two decoders' verdicts on one gather in one cycle
      - both are taken; they are for different frames
    * - APB ``CTRL`` write while frames flow

@@ -213,7 +213,7 @@ Units and hierarchy
    * - ``g_lane[n].u_lane``
      - ``ecc_lane``
      - 8
-     - input stream, framing, row assembly, inner syndrome, fold, outer syndromes to the queue in three beats, three frame slots in its buffer, lane root gate
+     - input stream, framing, row assembly, inner syndrome, fold, three frame slots in its buffer, lane root gate
    * - ``u_buf_lo``, ``u_buf_hi`` in each lane
      - ``sram_sp_256x64``
      - 2 a lane
@@ -221,7 +221,7 @@ Units and hierarchy
    * - ``u_queue``
      - ``ecc_syndrome_queue``
      - 1
-     - round-robin lane arbiter, 64-bit write register, 64-entry FIFO of 192-bit vectors, 64 x 5 tag array
+     - round-robin lane arbiter, 64-entry FIFO of 192-bit vectors, 64 x 5 tag array
    * - ``u_mem0`` to ``u_mem2`` in the queue
      - ``sram_2p_64x64``
      - 3
@@ -279,11 +279,6 @@ All internal signals below are on ``clk``. ``rst`` is the core reset from
 Lane to queue
 ~~~~~~~~~~~~~
 
-A lane hands its 192-bit outer syndrome vector to the queue in three beats of
-64 bits. Beat b carries vector bits 64b+63:64b (S_(4b+1) to S_(4b+4)), which is
-the slice that queue macro b stores. The lanes' data buses to the queue are
-therefore 512 wires in all.
-
 .. list-table::
    :header-rows: 1
 
@@ -294,36 +289,29 @@ therefore 512 wires in all.
    * - ``syn_valid``
      - out
      - 1
-     - a vector waits or is in transfer; low from the cycle after beat 2 is taken
+     - a vector waits for its grant; held until ``syn_grant``
    * - ``syn_grant``
      - in
      - 1
-     - the queue takes the beat on ``syn_beat`` in this cycle; high for three consecutive cycles
-   * - ``syn_beat``
+     - the queue takes the vector in this cycle
+   * - ``syn_vector``
      - out
-     - 64
-     - beat 0 while the vector waits and in the first granted cycle, beats 1 and 2 in the next two cycles
+     - 192
+     - S_k at bits 16k-1:16k-16
    * - ``syn_slot``
      - out
      - 2
      - the frame's slot
 
-In the lane, a 64-bit three-to-one select on the accumulators' outputs,
-steered by a one-hot beat count, drives ``syn_beat``. The accumulators are
-flops already, so the lane has no beat register. The count steps on each
-granted cycle, and after beat 2 the lane drops ``syn_valid`` and releases its
-accumulators to the next frame.
+The lane holds ``lane_tready`` low from the end of a frame whose vector is not
+granted until the grant, so that the next frame's row 0 never folds into a
+vector that is still waiting.
 
-The lane holds ``lane_tready`` low from the end of a frame whose vector has
-not been taken until beat 2 is taken, so that the next frame's row 0 never
-folds into a vector that is still waiting or in transfer.
-
-The queue grants one lane for three consecutive cycles and no other lane in
-those cycles. A vector still offered after its third granted cycle would
-be granted and written a second time, so ``syn_valid`` must be low in the
-cycle after beat 2 is taken. The queue asserts that every granted cycle meets
-a ``syn_valid``, that a grant lasts three cycles, and that the lane's
-``syn_valid`` is low in the cycle after its third.
+The lane withdraws ``syn_valid`` in the cycle after its grant. The arbiter
+leaves out only the lane that it grants in the current cycle, so a vector still
+offered one cycle later would be granted and written a second time. The queue
+asserts that every grant meets a ``syn_valid`` and that the granted lane's
+``syn_valid`` is low in the next cycle.
 
 Queue to decoder
 ~~~~~~~~~~~~~~~~
@@ -354,7 +342,7 @@ one entry a cycle.
    * - ``dec_vector[d]``
      - out
      - 192
-     - S_k at bits 16k-1:16k-16
+     - as ``syn_vector``
    * - ``dec_lane[d]``, ``dec_slot[d]``
      - out
      - 3, 2
@@ -563,8 +551,8 @@ Lane
   it leaves the lane.
 - The row syndrome is folded into the twelve accumulators, one row a step.
 - After row 67 the clean test decides. A clean frame goes to the lane's frame
-  order as clean. An errored frame raises ``syn_valid``, hands its vector to
-  the queue in three beats and goes to the frame order as errored.
+  order as clean. An errored frame raises ``syn_valid`` and goes to the frame
+  order as errored.
 - A slot is taken at a frame's first beat and freed by ``head_done``, or when
   the frame is dropped. ``lane_tready`` is low when no slot is free.
 
@@ -585,33 +573,13 @@ of each frame.
 Queue
 ~~~~~
 
-The arbiter grants the lanes in round-robin order, lanes above the last one
-granted first and then the rest from lane 0 (from lane 0 after a core reset).
-It holds ``syn_grant`` for one lane for three consecutive cycles, so the queue
-takes a vector every three cycles. The arbiter runs on the ungated clock, so
-that a grant opens the queue's root gate, and the gate stays open while a
-vector is in transfer.
-
-A 64-bit write register beside the macros' write pins takes the beat in each
-granted cycle. The lanes' long wires and the eight-way select therefore end at
-a flop. Macro k (``u_mem0`` to ``u_mem2``) is written from that register in
-the cycle after beat k is taken, all three at the write pointer, and the write
-pointer steps with the write of ``u_mem2``. The lane and slot go into the tag array once for
-each vector.
-
-The path of a vector is chosen once, in the cycle in which beat 0 is in the
-write register, and held for beats 1 and 2. A vector that finds the queue
-empty and the offer register free bypasses the macros. The offer register
-then takes the three beats by thirds and is offered to a decoder after the
-third, five cycles after ``syn_valid`` rises if no other lane holds the
-grant. Every other vector is stored.
-The read side reads the oldest entry, registers the macros' output in the
-offer register and offers it to a decoder, at the earliest seven cycles after
-``syn_valid`` rises. From the cycle in which a stored vector's beat 0 is in
-the write register until the write pointer steps, the queue counts as not
-empty. A decoder that takes the offer during the beats therefore never turns
-a stored vector into a bypass, and a read never sees a partly written entry.
-
+The arbiter grants one lane a cycle in round-robin order and writes the vector
+into the three macros at the write pointer, and the lane and slot into the tag
+array. The arbiter runs on the ungated clock, so that a grant opens the queue's
+root gate for its write. The read side reads the oldest entry, registers the
+macros' output and offers it to a decoder from the offer register. A vector
+that finds the queue empty goes straight into the offer register, so it takes
+two cycles. A vector that must wait passes through the macros and takes four.
 At most 24 frames can wait, so the 64 entries never fill and the queue has no
 back pressure.
 
@@ -665,17 +633,11 @@ receiving at full rate waits one cycle in four, so a port drains a frame in
 about 92 cycles at worst and the block delivers a frame every 46 cycles or
 better, with every frame in error.
 
-The queue takes a vector every three cycles, so eight vectors that arrive
-together drain in 24 cycles. The lanes at channel rate bring at most one vector
-every 54.4 cycles, and two decoders clear one every 34. A lane at channel
-rate has about 160 cycles of slack in each frame (435 cycles for 272 beats),
-which covers its wait for the queue ("Sakaraha-ECC interface", Lanes).
-
 The latency is counted from the cycle in which a frame's last beat is taken to
 the first cycle in which its row 0 is valid at the port, with no other traffic
 and row 0 in error. The table follows one frame through the pipelines and gives
-37 of the 40 cycles allowed. The testbench's latency run (``+test=latency``)
-measures 37 (34 on release 1.2's RTL, whose queue row was 2 cycles).
+34 of the 40 cycles allowed. The testbench's latency run (``+test=latency``)
+measures 34.
 
 .. list-table::
    :header-rows: 1
@@ -684,8 +646,8 @@ measures 37 (34 on release 1.2's RTL, whose queue row was 2 cycles).
      - cycles
    * - input register, beat syndrome, row syndrome, fold, clean test into ``syn_valid``
      - 5
-   * - grant register, three beats into the queue's write register, offer register (the queue is empty, so the vector bypasses the macros)
-     - 5
+   * - grant register and offer register (the queue is empty, so the vector bypasses the macros)
+     - 2
    * - decoder load and 12 key-equation iterations
      - 13
    * - hand-over to the row walk, row 0 locator evaluation, Forney value (norm, inverse, product)
@@ -696,8 +658,7 @@ measures 37 (34 on release 1.2's RTL, whose queue row was 2 cycles).
      - 4
 
 The read request register in the lanes is the first stage added to meet timing
-and is counted above. A further stage is charged against the three spare
-cycles.
+and is counted above. A further stage is charged against the six spare cycles.
 
 Clocks, resets and modes
 ------------------------
@@ -750,8 +711,8 @@ Power
   shorter than a cycle too, because the asynchronous stages of ``reset_sync``
   are cleared at once and pass the release only through two clock edges.
 - A lane's wake flop is set by ``lane_tvalid``, a frame in its buffer, a vector
-  that waits or is in transfer, BIST, reset, and by ``lane_tready`` going high
-  in the next cycle. The gate is therefore open in every cycle in which ``lane_tready`` is high,
+  that waits, BIST, reset, and by ``lane_tready`` going high in the next cycle.
+  The gate is therefore open in every cycle in which ``lane_tready`` is high,
   and the first beat is never lost.
 - ``lane_tready`` rises only when ``lane_tvalid`` was high in the cycle before
   or the lane holds work (a frame in its slots, a vector that waits, a beat in
@@ -860,31 +821,12 @@ repair buffers. The decoders are 57% of the logic, because each carries 38
 GF(2^16) multipliers in its 19 processing elements. At under 105,000 logic
 cells the block stays one flat level.
 
-The vectors' beats add 512 three-to-one select bits in the lanes and 64
-write-register flops in the queue, and narrow the queue's select from 192 to
-64 bits. By the synthesized netlists' unit counts the lanes went from
-3,080.2 to 3,064.8 um2 and the queue from 420.5 to 459.3 um2, and the block
-from 103,800 cells (14,845.0 um2) to 103,495 (14,802.1 um2). The lanes came
-out smaller, not 11 um2 a lane larger as planned. The difference was not
-traced to its cells.
-
-Each lane's select ends on a kept net (``beat_data``). Without it, synthesis
-merged the select into the queue's eight-way select, as complex gates that
-take the accumulators' bits straight from all eight lanes, and the first
-layout of that netlist put them in the queue's channel. Its routing stage left
-1,143 congestion entries there, three times release 1.2's 372. The placement
-script gives the cells that drive these nets to their lane.
-
 Floorplan
 ---------
 
-The die is 557 rows of 0.27 um high at 2:1 (flow setting ``die_rows``), the
-outline of release 1.2, kept so that the parent's slot and the region plan
-stay. The synthesized cells (14,802 um2) and the 19 macros (11,938 um2) fill
-its core to 61.8%, and the floorplan stage stops if that is more than half a
-point from the 62% starting utilization. An outline computed from the
-synthesized area, as the flow did up to release 1.2, came out one row smaller
-for this netlist ("Release 1.3" in runs/).
+The outline is computed from the synthesized area (cells with scan flops,
+14,845 um2, and the 19 macros, 11,938 um2) at 62% starting utilization and
+an aspect of 2:1.
 
 .. list-table::
    :header-rows: 1
@@ -896,7 +838,7 @@ for this netlist ("Release 1.3" in runs/).
    * - core
      - 296.46 x 146.07 um (43,304 um2), 2.16 um inside the die
    * - starting utilization
-     - 61.8% (62.2% with taps)
+     - 61.8% (62.3% with taps)
    * - lane band
      - the south 84.5 um: each lane's two buffer macros stacked flush with the south core edge, lanes paired around a shared logic strip of 30.6 um, the queue's three macros in the middle gap with a 15 um channel on each side
    * - macro orientation
@@ -914,23 +856,19 @@ finds each unit's cells by hierarchical name and holds them to the unit's
 region during global placement. Release 1.0 left every cell to the placer;
 it is rebuilt from its own commit (9f9702d), since the make variable that
 chose between the two placements went at release 1.1.
-Registers, clock gates and ties carry their unit in their names, and the
-logic on a port's net takes that port's unit. The drivers of each lane's kept
-beat nets (``beat_data``) take the lane's unit, because the queue's write
-register would otherwise claim them. Every other synthesized cell takes the
-unit of the nearest of these that it feeds (or, failing that, that feed it),
-the one with the most pins where several reach it at the same depth.
+Registers, clock gates and ties carry their unit in their names, the logic on
+a port's net takes that port's unit, and every other synthesized cell takes
+the unit of the nearest of these that it feeds (or, failing that, that feed
+it), the one with the most pins where several reach it at the same depth.
 
 Placement by the data flow
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Rows are measured on the floorplan (boxes in um, snapped to the site and row
-grid), and a unit's synthesized area is that of the cells that the placement
-script gives it there. The growth from the synthesized area to placement is
-taken from release 1.0, 1.12 times, and gives each region's planned density.
-The ceilings that the floorplan check holds on the placed design, with every
-cell counted, were set from these estimates when the regions were first
-planned, rounded up alike for the units of a kind.
+grid). The growth from the synthesized area to placement is taken from
+release 1.0, 1.12 times, and gives each region's planned density; the
+ceiling that the floorplan check holds is that, rounded up alike for the
+units of a kind, with every cell counted.
 
 .. list-table::
    :header-rows: 1
@@ -944,8 +882,8 @@ planned, rounded up alike for the units of a kind.
    * - output stage of port p
      - a strip 4.05 um deep, 1.08 um below the north core edge, 104 um wide, centred over the port's two lane strips (port 0 x 32.2 to 136.1, port 1 x 181.4 to 285.4)
      - 421
-     - 256, 266
-     - 68.2%, 70.6%
+     - 260, 262
+     - 69.1%, 69.6%
      - 70%
    * - APB unit and BIST, the APB reset synchronizer, the core reset synchronizer's first two stages
      - the west 30 um of the north band (x 3.2 to 32.2), up to the output strips
@@ -956,39 +894,30 @@ planned, rounded up alike for the units of a kind.
    * - decoder d with its row solver
      - the north band east of the APB column and under the output strips, less the gathers' boxes, split at x = 164.0 um where both have equal rows (decoder 0 west, decoder 1 east)
      - 6,392, 6,388
-     - 3,859, 3,865
-     - 67.6%, 67.8%
+     - 3,899, 3,892
+     - 68.3%, 68.2%
      - 69%
    * - port gather p
      - the middle 8.6 um of its two lane strips, and the bottom 11.9 um of the north band above them
      - 2,323, 2,477
-     - 1,431, 1,434
-     - 69.0%, 64.8%
+     - 1,434, 1,431
+     - 69.1%, 64.7%
      - 70%
    * - lane n
      - a 9 um column beside its own two macros, whose pins run their whole height
      - 748
-     - 434 to 452
-     - 65.0% to 67.7%
-     - 69%
+     - 425 to 446
+     - 63.7% to 66.8%
+     - 68%
    * - queue logic, the core reset synchronizer's last stage
      - the west channel of the gap, by the macros' pins
      - 915
-     - 415
-     - 50.8%
+     - 464
+     - 56.8%
      - 60%
 
-Output stage 1 is planned at 70.6%, over its ceiling by this estimate, and
-measures 62.6% at placement. The lanes' ceiling is 69%, a point higher than
-the rule gives, because repair buffers (31 um2) and cells of gather 0
-(30 um2) spread from the gather's box into lane 1's column beside it, which
-measures 68.9% at placement. Columns of 9.5 um in place of 9 um, alone and
-then with gather boxes 1.08 um deeper, would give the lanes that room, but
-they raised the first global route's overflow from 9 to 47 and 30 edges
-("Release 1.3" in runs/).
-
-The regions hold 27,032 um2 of rows and 16,062 um2 of synthesized cells
-(17,989 um2 planned at placement, 66.5%). The core is 61.8% full with the
+The regions hold 27,032 um2 of rows and 16,097 um2 of synthesized cells
+(18,029 um2 planned at placement, 66.7%). The core is 61.8% full with the
 macros, and the cells that belong to no unit (port, repair, tree and hold
 buffers, 16% of release 1.0's cells) need room too. The regions therefore
 hold global placement only: they are removed before the first legalization,
@@ -1001,10 +930,9 @@ lanes and gathers over 70%. The choices behind the plan, each tried in a
 routed layout ("Placement by regions" in runs/):
 
 - Each lane keeps its outer syndrome accumulators, and the queue its channel.
-  A queue region in the north band took rows from the decoders, and a channel
-  joined to a box above it crowded the 11 um neck between them. The lanes'
-  beats (512 wires) reach the queue's select round the tops of the macro
-  columns rather than across them on M6.
+  A queue region in the north band took rows from the decoders and a channel
+  joined to a box above it crowded the 11 um neck between them; the lanes'
+  vectors (1,536 wires) cross the macros on M6 instead.
 - Each gather takes the middle of its strips, where the lanes' read data lie,
   and a box above them for the rest; a gather all in the north band crowded
   the band's lower edge.
@@ -1013,29 +941,30 @@ routed layout ("Placement by regions" in runs/):
   no output pin is more than 52 um from a register of its own, nor a control
   register (the read select, the valid) more than 108 um from a pin it serves.
 
-At placement (flow of commit c2ceadc) every region is within its ceiling:
-APB column 60.8%, lanes 61.3% to 68.9% (lane 1 the fullest), gathers 63.4%
-and 60.1%, decoders 62.8% and 63.0%, output strips 59.4% and 62.6%, queue
-50.3%, with 91.9% to 99.9% of each unit's cells inside its region ("Release
-1.3" in runs/). ``make check-floorplan`` holds these and the reach of the
-output pins, and reports the router's congestion by region. On this layout
-it ends with 0 failed and lists the plan's proof as pending.
+At placement (flow of commit 268e453) every region is within its ceiling:
+decoders 63.7% and 63.4%, gathers 64.4% and 60.3%, lanes 61.9% to 66.5%, APB
+column 60.6%, output strips 60.2% and 60.6%, queue 56.5%, with 93 to 99.9% of
+each unit's cells inside its region. ``make check-floorplan`` holds these
+and the reach of the output pins. It judges the plan's proof below on the
+congestion report of the routing stage's first global route, by region, and
+reports that of the incremental route after the stage's timing repair.
 
 The plan asks that a region planned above release 1.0's fullest be proven by
 a routed trial, with no gcell edge over capacity and final-stage timing no
-worse than release 1.0's. The layout of release 1.3 routes with no router
-violation. Its first global route leaves 9 gcell edges over capacity, and the
-routing stage reports 10 entries, all at the top edge of the lane band: 5 in
-gather 0's region, 3 in decoder 0's, 1 in gather 1's and 1 in the queue's.
-The 9 outside the queue lie in regions planned above 60.6%, and the flow's
-own final setup is +9.1 ps against release 1.0's +11.2 ps. The plan is
-therefore not proven and stands open (``floorplan:regions_proof`` in
-``tb/pending``). The wires total 897,547 um, against 1,067,528 um in release
-1.2 and 807,659 um in release 1.0. Release 1.2's layout had left 257 edges
-over capacity, which neither its placement plans nor a soft blockage over
-the queue channel's north end cleared ("Placement by regions" in runs/).
-Where release 1.3's entries lie, and the trials that followed them, are given
-in "Release 1.3" in runs/.
+worse than release 1.0's. The layout routes with no router violation and
+meets every sign-off timing check, but its global route leaves gcell edges over
+capacity (257 at the first global route, most in the queue's channel and over
+the macros' pin edges; 63 of the router's 223 entries lie in regions planned
+above 60.6%, 56 of them in decoder 0's) and the flow's own final
+setup is +6.9 ps (+7.8 ps after release 1.2's supply ECO) against +11.2 ps,
+so the plan is not proven by that test and stands open.
+A soft blockage over the queue channel's north end, where the lanes' vectors
+meet the queue's outputs, was tried as a fourth plan. It left 32 such edges
+in the regions at best and cost 5 to 7 ps of the flow's final setup,
+so it is not part of the floorplan. Release 1.3 moved the lanes' vectors
+to the queue in 64-bit beats, in the RTL, and its first global route left
+1 of 9 entries in such a region, but it is not released ("Release 1.3" in
+runs/).
 
 Routing, grid and drop
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1075,18 +1004,14 @@ Clocking
 ~~~~~~~~
 
 - ``clk`` enters the south edge in the gap's west channel (x = 138.3 um), by
-  the die's middle. On the finished trees of release 1.3's netlist, the mean
-  clock arrival at the registers before the output ports is 319.9 ps from
-  there and 341.3 ps from the west edge, and at the registers after the input
-  ports 320.9 and 342.2 ps. The macros' clock pins spread over 89.5 ps from
-  the gap and 83.2 ps from the west edge (slow corner). The gap's entry
-  clocks the port registers about 21 ps earlier, so it is kept ("Release 1.3"
-  in runs/).
+  the die's middle. On one placement, a tree built from there clocked the
+  output ports' registers 20.8 ps earlier on average than one built from the
+  west edge, and spread the macros' clock pins over 77.4 ps in place of
+  95.3 ps (slow corner). Release 1.0's ``clk`` entered the west edge.
 - Its tree is built from SLVT buffers, with each root clock gate at its
   region's clock entry fed by an ungated trunk, and each SRAM on a clock
   buffer of its own hung from the register tree. After the tree the latency
-  to the registers was 291 to 315 ps with 24 ps of skew in release 1.1 (slow
-  corner).
+  to the registers is 291 to 315 ps with 24 ps of skew (slow corner).
 - The port budgets count from the mean clock arrival at the registers, so a
   root gate is clocked about 200 to 280 ps before its registers. Every gate's
   enable therefore comes from a flop on the ungated clock.
@@ -1094,25 +1019,10 @@ Clocking
   SDC gives them: the flow times a port path with the reconvergence credit of
   the block's own tree, which a parent timing the block from its model does
   not give, and release 1.0's output ports missed by 9.5 ps from there.
-- ``apb_pclk`` has its own small tree (93 to 97 ps on the layout at RTL
-  freeze).
+- ``apb_pclk`` has its own small tree (93 to 97 ps).
 
 RTL freeze
 ----------
 
 The RTL is frozen at commit cdbafa7, with the outline above. Later RTL
 changes need a reason from a report, a review or a failing test.
-
-The syndrome vectors' beats (Lane to queue, Queue) change the frozen RTL on
-the router's report of release 1.2's layout ("Release 1.2" and "Placement by
-regions" in runs/):
-
-- The 257 gcell edges over capacity at the first global route compare with 6
-  in release 1.0. Of the router's 372 entries, 194 lie in the queue's west
-  channel.
-- About 700 of the 1,258 net crossings at decoder 0's entries are the lanes'
-  accumulator vectors on their way to the queue's eight-way select, which
-  then took 1,536 wires.
-- The wires total 1,067,528 um against release 1.0's 807,659 um (32% more).
-- The same path was the worst setup path at release 1.2's sign-off: lane 7's
-  accumulator to ``u_queue.u_mem0``, +15.6 ps.

@@ -219,25 +219,6 @@ unknown, nor ``out_tlast``, ``out_tuser`` and ``out_tid`` while their
 ``STATUS`` (known). With ``+skip_core_reset`` the core reset is never applied,
 and the check fails, as it must.
 
-Unit testbenches and the lane stall
------------------------------------
-
-``make unit`` runs every testbench in ``tb/unit/`` with its top. The queue's
-bench holds release 1.3's beat cases: the decoder takes the offer in each
-cycle around a stored vector's grant, and every entry read must be whole and
-carry its own tag (case "offer taken during a stored vector's beats"), and
-eight lanes request in one cycle and must be granted in round-robin order, one
-every three cycles (case "eight lanes in one cycle, a grant every three
-cycles"). The faults ``queue_path_every_beat`` and ``queue_grant_every_cycle``
-fail them.
-
-``make lane-stall`` runs ``tests/lane_stall_tb.sv`` on the whole block. All
-eight lanes send a frame of random rows from the same cycle, so their frames
-end together and every one is in error. The k-th lane granted must hold
-``lane_tready`` low for exactly 9 + 3k cycles after its last beat. On the RTL
-of release 1.3 it measures 9 to 30 cycles. With ``queue_grant_every_cycle``
-applied it measures 23 to 30 and fails.
-
 Planted faults
 --------------
 
@@ -439,51 +420,16 @@ as for mutant 14. The gate itself drives no port, so the main bench cannot
 see the mutant. The specification now says when the root gates are shut, and
 the probe build checks it.
 
-Release 1.3's draw
-~~~~~~~~~~~~~~~~~~
-
-The whole sign-off runs of release 1.3 leave two survivors, both in the
-queue's new code. The bars are met (29 of 30 and 19 of 20).
-
-.. list-table::
-   :header-rows: 1
-
-   * - mutant
-     - change
-     - status
-     - what the runs showed
-   * - 6 (all modules)
-     - ``ecc_syndrome_queue``: ``grant[1]`` stuck at 1 in ``grant != 8'd0``, the write register's enable, so the register loads zero in every cycle without a grant
-     - survives the sign-off's mutant check; a mutation made by hand in the RTL fails the queue checker of the probe build
-     - "queue: write register changed from 029e7b40131e015e to 0000000000000000 after a cycle without a grant" in ``+test=workload``
-   * - 104 (control)
-     - ``ecc_syndrome_queue``: ``write_pointer[5:0] == 6'(entry)`` inverted in the tag array's write, so a store writes every entry's tag but its own
-     - survives the sign-off's mutant check; a mutation made by hand in the RTL fails the queue checker in ``+test=saturate`` of the probe build
-     - "queue: entry read with tag 00100, stored with 01000"; ``+test=workload`` stores no vector and passes
-
-Both mutations were made by hand in a scratch copy of the RTL and run in the
-simulator, and the design passes the same runs. The sign-off's mutant check,
-though, mutates a flattened copy of the design, in which the queue is no
-module of its own, so a checker bound to the queue module never sees its
-mutants, and both still survive there (the whole run of commit cc7cd88,
-"Release 1.3" in runs/). Mutant 6 costs only power. The main bench's
-saturating run stores vectors, so mutant 104 gives some frames another
-vector's tag, and why that does not show at the ports was not traced. Both
-stay listed as weaknesses: a check that the mutant model reaches would have
-to see the queue through the ports or through a cell that the flattening
-keeps.
-
 Probe build
 ~~~~~~~~~~~
 
 The sign-off command requires the main bench to stay at the ports, and fails
 its design check on a ``bind`` into the design. The two checks below are
 therefore in a second build of the same bench, with ``BENCH_PROBES`` defined
-and ``tb/bench_probes.sv`` and ``tb/queue_probes.sv`` added. The sign-off
-configuration runs it as an extra bench with ``+test=workload``,
-``+test=latency``, ``+test=core_reset``, ``+test=apb_reset`` and
-``+test=saturate``. The sign-off command counts an extra bench for coverage and
-mutants but not at a release.
+and ``tb/bench_probes.sv`` added. The sign-off configuration runs it as an
+extra bench with ``+test=workload``, ``+test=latency``, ``+test=core_reset``
+and ``+test=apb_reset``. The sign-off command counts an extra bench for
+coverage and mutants but not at a release.
 
 - A checker bound to ``reset_sync`` counts rising edges of the domain's clock
   from each edge of the reset pin. The synchronized reset must rise on the
@@ -498,12 +444,6 @@ mutants but not at a release.
   100-cycle wait after each of the 28 core resets of the ``SNAPSHOT`` sweep,
   and 200 cycles at the end of every run, once ``STATUS`` bits 0 to 2 read 0.
   The build must find all 15 root gates, or it fails.
-
-- A checker bound to the syndrome queue fails when its write register
-  changes after a cycle without a grant, and when a stored entry is read with
-  a tag other than the one written for it, from a shadow of the tag array
-  written at the same address. Only the saturating run stores vectors, since
-  the workload's all bypass the macros.
 
 Every window but the last lies inside a wait that the bench already had, so
 the main bench keeps its timing up to its last check. It only adds the

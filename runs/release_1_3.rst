@@ -298,7 +298,9 @@ SIGNOFF_FLAGS=--record`` at eight threads and ``-j 4``, from 02:41 to 04:22
 (synthesis, the flow, the GDS and the views, then the whole sign-off in 85
 minutes and the project's own scripts). Its final DEF (MD5
 1d8804055ecd6228c62d6a7f4d11fc9a) is byte for byte the one built in the
-working build, and ``runs/signoff.csv`` and ``runs/ir_map.png`` are this run's.
+working build. ``runs/signoff.csv``, ``runs/ir_map.png`` and
+``runs/layout.png`` of commit 6ea110b are this run's, and main's copies are
+release 1.2's again.
 The make target exited 0.
 
 .. code-block:: text
@@ -481,6 +483,96 @@ to every input budget: the output-port inputs went from +13.3 to +16.6 ps and
 the lane inputs from +43.9 to +72.8 ps. That accounts for most of the 24.4 ps
 that the output ports' outputs lost, and the rest was not traced. Until the
 output ports get their margin back, release 1.3 is not released.
+
+The proof on the first global route
+-----------------------------------
+
+The plan judges its proof on the routing stage's first global route, but the
+floorplan check had read the router's report after the incremental route
+that follows the stage's timing repair, because the router writes its one
+report file again there. The first route's report of the build of commit
+cc7cd88, written again from the clock stage's database (the router gives the
+same 9 edges), places its 9 entries as follows: 5 in the lane band outside
+every region, at the queue's macros' west edge (x = 145.4 to 147.1 um, y =
+76.4 to 83.2 um) and over the lanes' macros, 3 in the queue's region and 1 in
+decoder 0's, at x = 127.7 to 128.3 um and y = 90.1 to 90.6 um, just above
+lane 3's upper macro. The proof therefore misses by one entry. Read the same
+way, release 1.2's first route leaves 63 of its 223 entries in regions planned
+above 60.6% (decoder 0 56, gather 1 4, decoder 1 2, lane 1 1). The check now
+judges the first route's report and prints the other (commit d4f759c).
+
+The beats converge at the top of the lane band. On the clock stage's
+database, 93% of the beat nets' sinks (515 of 556 pins, the queue's select,
+mostly at x = 133 to 143 um) and 72% of their drivers (366 of 509, the
+lanes' selects) lie between y = 70 and 90 um, where the band meets the north
+band. Every entry of the first route lies in that height, along the nets'
+way over lane 3's and the queue's macros, where M6 is the only horizontal
+layer.
+
+Three further kinds of plan were traced from that reading, on the floorplan
+and grid of the same build, at eight threads, by scripts not kept in the
+project:
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - entries at the first route
+     - in regions above 60.6%
+     - clock stage setup, ps
+   * - adopted layout
+     - 9
+     - 1 (decoder 0)
+     - -12.4
+   * - the router alone, 150 or 400 rounds in place of 50
+     - 9
+     - 1
+     - (unchanged)
+   * - the router without timing
+     - 26
+     - not read
+     - (unchanged)
+   * - cells around each entry padded by 1 or 2 sites and legalised, six
+       variants (19 to 1,472 cells, others free or locked, one to three rounds)
+     - 10 to 33
+     - 3 to 14
+     - not read
+   * - the queue's region given a box over the gap between the gathers' boxes,
+       5.94 um deep (decoders' floor raised there)
+     - 82
+     - 59 (gather 0 53)
+     - -46.4
+   * - the same, 11.88 um deep
+     - 35
+     - 22
+     - -36.8
+   * - the queue column's top 9.18 um kept free of global placement
+     - 28
+     - 14 (gather 0)
+     - -25.5
+   * - the same, 5.4 um
+     - 34
+     - 10 (output stages also outside their regions)
+     - -70.4
+
+The router's rounds do not move it, and every placement change, even 19
+cells moved by a site, gave more entries in the crowded regions. The adopted
+layout's single entry is the best draw of every plan routed on this netlist,
+not a margin that a plan holds.
+
+Why release 1.3 is not released
+-------------------------------
+
+Release 1.3 is released only if it serves a parent better than release 1.2:
+the channel cleared, the plan's proof closed and no port group worse from a
+parent's view. Its proof stays open after seven kinds of plan, its first
+route still leaves 8 entries in and beside the queue's channel, and its
+output ports' outputs read +0.4 ps of setup from a parent's view against
+release 1.2's +24.8 ps. Main's head therefore carries release 1.2's RTL, layout
+scripts, tests, views and sign-off configuration again (commit a1fabae, the
+same files as commit 1b19a16, whose layout is release 1.2's), and release 1.3
+stays at commit 6ea110b, rebuilt from a clean checkout of that commit with
+``make signoff``. Its figures against 1.2 stand in the table above.
 
 CI
 --

@@ -354,3 +354,39 @@ reached, with its share of the core.
      - 0
      - 30,639 (71%)
      - "Release 1.3"
+   * - 1.3, the queue's region given a box 5.94 um deep over the gap between the gathers' boxes
+     - clock, then a first global route alone
+     - -46.4
+     - -246.2
+     - 6.0
+     - 93 on 85 edges
+     - not routed
+     - not read
+     - "Release 1.3"
+   * - 1.3, the same box 11.88 um deep
+     - clock, then a first global route alone
+     - -36.8
+     - -538.8
+     - 5.7
+     - 37 on 37 edges
+     - not routed
+     - not read
+     - "Release 1.3"
+   * - 1.3, the queue column's top 9.18 um under a soft blockage
+     - clock, then a first global route alone
+     - -25.5
+     - -132.4
+     - 6.2
+     - 28 on 28 edges
+     - not routed
+     - not read
+     - "Release 1.3"
+   * - 1.3, the same, 5.4 um
+     - clock, then a first global route alone
+     - -70.4
+     - -515.7
+     - 5.2
+     - 34 on 34 edges
+     - not routed
+     - not read
+     - "Release 1.3"
