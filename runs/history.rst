@@ -100,3 +100,6 @@ function checks run with seven jobs.
    * - 2239235
      - 1,362 s (22 min 42 s)
      - clean clone, empty HOME, a layout trial running beside it; the first run with the unit benches and the lane stall check
+   * - 2cd6726
+     - 1,246 s (20 min 46 s)
+     - clean clone, empty HOME, main back at release 1.2's design, a whole sign-off running beside it

@@ -177,6 +177,38 @@ The one open item, the plan's proof (``floorplan:regions_proof`` in
 judge; the project's floorplan check reports it as pending (above). The
 release run's pass therefore leaves that item open, as the README says.
 
+Main at release 1.2 again
+-------------------------
+
+Main returned to release 1.2's design after release 1.3 was not released
+("Release 1.3" in runs/). A clean clone of commit d4f759c, whose RTL, layout
+scripts, tests, views and sign-off configuration are those of commit
+1b19a16 except that the routing stage keeps its first global route's
+congestion report, ran ``make signoff`` with an empty build folder at eight
+threads and ``-j 4``, from 05:49 to 07:52, under version 1.6d of the
+sign-off command. Its final DEF (MD5 ee3bd2d6e48cde08f42f4cb813c85c11) is
+byte for byte the one above, the IR map that ``make ir-map`` drew is byte for
+byte ``runs/ir_map.png``, and the target exited 0, so every own script
+passed.
+
+.. code-block:: text
+
+   PASS  faults       10 of 10 items passed, 1723 s
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS sakaraha_ecc: 31 passed; not applicable: frozen, antenna, levels
+
+   slack  setup/func/SS        0.015645 ns, g_lane[7].u_lane.accum[2][4]$_DFFE_PP_/QN to u_queue.u_mem0.u_ram/wdata_in[20]
+   slack  recovery/func/SS     0.034378 ns, rst_n to u_core_reset.release_stage[0]$_DFF_PN0_/RESETN
+   ir     drop/VDD             0.73486 % (at most 2.4), 5.14 mV at g_lane[7].u_lane.u_buf_lo.u_ram
+   ir     drop/VSS             0.77671 % (at most 2.4), 5.44 mV at g_lane[7].u_lane.u_buf_lo.u_ram
+   slow   port_out  setup     25.20     24.77     -0.44  out_tdata[26]      out_tdata[26]
+   MODEL CHECK PASS
+
+``make check-floorplan`` on the same build, which now judges the first
+global route, reports 223 entries there (none in a region 90, queue 70,
+decoder 0 56, gather 1 4, decoder 1 2, lane 1 1) and 372 after the repair,
+as read before, and lists the plan's proof as pending.
+
 Releases 1.0, 1.1 and 1.2
 -------------------------
 

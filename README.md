@@ -44,7 +44,12 @@ Release 1.2 is signed off, with one item of the layout plan open in
 `tb/pending`, judged by the project's floorplan check and not by the
 sign-off command: its first global route leaves 257 gcell edges over
 capacity, and 63 of the router's 223 entries lie in regions planned above
-60.6%, so the plan's densities are not proven.
+60.6%, so the plan's densities are not proven. On main's head, `make
+signoff` from a clean clone of commit d4f759c gave `SIGNOFF PASS
+sakaraha_ecc: 31 passed` with the record matched in all 23 figures, its
+final DEF byte for byte release 1.2's, and every own script passed ("Main
+at release 1.2 again" in `runs/release_1_2.rst`). CI (`.ci/run`, empty
+HOME) passed on a clean clone of commit 2cd6726 in 20 minutes 46 seconds.
 
 Release 1.3 (commit 6ea110b) moved each lane's syndrome vector to the queue
 in three 64-bit beats. It passed a whole sign-off from a clean clone of
