@@ -209,6 +209,17 @@ global route, reports 223 entries there (none in a region 90, queue 70,
 decoder 0 56, gather 1 4, decoder 1 2, lane 1 1) and 372 after the repair,
 as read before, and lists the plan's proof as pending.
 
+The release run on the same build, ``signoff run signoff/sakaraha_ecc.toml
+--release -j 4 --out build/signoff/release``, ran from 08:06 to 09:44:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 4300 s
+           note: survivor 109 (control): rtl/ecc_apb.sv:167: u_apb.gate_open stuck at 1
+   PASS  faults       10 of 10 items passed, 1549 s
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS sakaraha_ecc: 31 passed; not applicable: frozen, antenna, levels
+
 Releases 1.0, 1.1 and 1.2
 -------------------------
 

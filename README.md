@@ -47,7 +47,8 @@ capacity, and 63 of the router's 223 entries lie in regions planned above
 60.6%, so the plan's densities are not proven. On main's head, `make
 signoff` from a clean clone of commit d4f759c gave `SIGNOFF PASS
 sakaraha_ecc: 31 passed` with the record matched in all 23 figures, its
-final DEF byte for byte release 1.2's, and every own script passed ("Main
+final DEF byte for byte release 1.2's, and every own script passed; the
+release run on that build gave `SIGNOFF PASS sakaraha_ecc: 31 passed` ("Main
 at release 1.2 again" in `runs/release_1_2.rst`). CI (`.ci/run`, empty
 HOME) passed on a clean clone of commit 2cd6726 in 20 minutes 46 seconds.
 
