@@ -24,6 +24,7 @@ ci:
 	$(MAKE) -j 2 ci-function ci-layout
 
 ci-function:
+	$(MAKE) unit
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage -j $(CI_SIGNOFF_JOBS) --out $(BUILD)/signoff/ci
 
 ci-layout:

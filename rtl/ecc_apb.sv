@@ -575,6 +575,21 @@ module ecc_apb #(
     end
   end
 
+  // BIST BUSY
+  // Busy and done leave the core on the same edge but cross in separate
+  // synchronizers, which can resolve a cycle apart, and done_seen follows done
+  // a cycle later. Bit 2 is stretched by two cycles, so the first read with it
+  // clear already sees done and the result.
+  logic [1:0] busy_tail;
+
+  always_ff @(posedge apb_pclk) begin
+    if (apb_rst) begin
+      busy_tail <= '0;
+    end else begin
+      busy_tail <= {busy_tail[0], bist_busy_apb};
+    end
+  end
+
   // READ DATA
   logic [31:0] status_word;
   logic [31:0] counter_word;
@@ -583,7 +598,7 @@ module ecc_apb #(
   assign status_word = {27'd0,
                         &bist_result,
                         done_seen,
-                        bist_busy_apb,
+                        bist_busy_apb | (|busy_tail),
                         config_dirty | config_req | ~config_valid_apb,
                         core_in_reset};
 

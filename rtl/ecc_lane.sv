@@ -630,6 +630,9 @@ module ecc_lane #(
   // The slots are read before this cycle's changes, which can only free one
   // at a boundary. A grant or clean test releases tready one cycle after hold
   // falls, which keeps the queue's arbiter off this path.
+  // A disabled lane takes the rest of its frame every other cycle. A lane_tlast
+  // is then in the input register before tready can rise again, so no beat of
+  // the next frame is taken, and the pins stay off this path.
   logic at_boundary;
   logic slot_free;
   logic offer_last;
@@ -640,7 +643,7 @@ module ecc_lane #(
                                | (~in_valid & ~discard & (beat == 9'(LastBeat))));
 
   assign ready_next = (awake | lane_busy) & config_valid & ~bist_active & ~good_end & ~hold
-                    & ~offer_last & (~at_boundary | (enable & slot_free));
+                    & ~offer_last & ~(ready_q & ~enable) & (~at_boundary | (enable & slot_free));
 
   always_ff @(posedge clk) begin
     if (rst) begin

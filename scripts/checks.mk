@@ -94,3 +94,29 @@ $(BUILD)/figures/clock_%.txt: $(CHECK_DB) scripts/clock_report.tcl
 	CLOCK_DB=$(CHECK_DB) CLOCK_SPEF=$(FLOW)/$(CHECK_STAGE)/$(DESIGN).spef CLOCK_CORNER=$* CLOCK_OUT=$@ \
 		$(LAYOUT) scripts/clock_report.tcl > $(@:.txt=.log) 2>&1; \
 		status=$$?; grep -E "^(#|group|clk|apb_pclk|macros|CLOCK REPORT)" $(@:.txt=.log); exit $$status
+
+# UNIT TESTBENCHES
+# Every testbench in tb/unit/ runs with its top, X_tb from X_tb.f, and the
+# inputs that it reads. It passes only on a clean exit and a last verdict line
+# of PASS, because some benches end with BENCH FAIL and a clean exit.
+UNIT_BENCHES = $(patsubst tb/unit/%_tb.f,%,$(wildcard tb/unit/*_tb.f))
+UNIT = $(BUILD)/unit
+UNIT_ARGS_ecc_lane = +vectors=tests/cases/code_vectors
+UNIT_ARGS_ecc_decoder_unit = +cases=$(UNIT)/decoder_cases.hex
+
+.PHONY: unit $(addprefix unit-,$(UNIT_BENCHES))
+
+unit: $(addprefix unit-,$(UNIT_BENCHES))
+
+unit-ecc_decoder_unit: $(UNIT)/decoder_cases.hex
+
+$(UNIT)/decoder_cases.hex: tb/unit/ecc_decoder_unit_cases.py model/ecc_model.py
+	mkdir -p $(@D)
+	python3 tb/unit/ecc_decoder_unit_cases.py $(@D)
+
+$(addprefix unit-,$(UNIT_BENCHES)): unit-%:
+	mkdir -p $(UNIT)
+	$(call SIMULATION,$*_tb,-f tb/unit/$*_tb.f $(UNIT_ARGS_$*)) > $(UNIT)/$*.log 2>&1; status=$$?; \
+		verdict=$$(grep -E "^(BENCH )?(PASS|FAIL)" $(UNIT)/$*.log | tail -1); \
+		echo "$*_tb: exit $$status, $${verdict:-no verdict line}"; \
+		test $$status -eq 0 && echo "$$verdict" | grep -qE "^(BENCH )?PASS"

@@ -135,6 +135,35 @@ module ecc_apb_tb;
     apb_access(1'b1, address, value, unused, error);
   endtask
 
+  // Back-to-back transfers. The setup phase starts at the falling edge where
+  // the task is called, and the task returns at the falling edge after the
+  // access, where the next setup can follow at once.
+  task automatic apb_chained(input logic write, input logic [11:0] address, input logic [31:0] data,
+                             output logic [31:0] read_data, output logic error);
+    int waited;
+    psel = 1'b1;
+    penable = 1'b0;
+    pwrite = write;
+    paddr = address;
+    pwdata = data;
+    @(negedge apb_pclk);
+    penable = 1'b1;
+    waited = 0;
+    while (!pready) begin
+      @(negedge apb_pclk);
+      waited++;
+      if (waited > 200) begin
+        $display("BENCH FAIL access to 0x%03h never completed", address);
+        $finish;
+      end
+    end
+    read_data = prdata;
+    error = pslverr;
+    @(negedge apb_pclk);
+    psel = 1'b0;
+    penable = 1'b0;
+  endtask
+
   task automatic read_expect(input logic [11:0] address, input logic [31:0] wanted, input logic wanted_error);
     logic [31:0] value;
     logic error;
@@ -244,6 +273,185 @@ module ecc_apb_tb;
       bist_pass <= '0;
     end
   end
+
+  // BIST ENGINE MODEL
+  // Used by the BIST run cases only. Busy rises on the edge after the start
+  // pulse, as in the engine, and falls run_cycles core cycles after the start
+  // was accepted. Done and the pass flags are raised done_skew core cycles
+  // after busy falls (before it when negative), which stands for the two
+  // synchronizers resolving at different times.
+  logic        engine_on = 1'b0;
+  int          run_cycles = 2565;
+  int          done_skew = 0;
+  logic [18:0] run_pass = '1;
+  int          run_count = -1;          // core cycles since the start pulse, -1 with no run
+
+  always @(posedge clk) begin
+    if (engine_on && !rst && !bist_abort) begin
+      if (bist_start) begin
+        run_count <= 0;
+        bist_busy <= 1'b1;
+        bist_done <= 1'b0;
+        bist_pass <= '0;
+      end else if (run_count >= 0) begin
+        run_count <= run_count + 1;
+        if (run_count + 1 == run_cycles - 1) begin
+          bist_busy <= 1'b0;
+        end
+        if (run_count + 1 == run_cycles - 1 + done_skew) begin
+          bist_done <= 1'b1;
+          bist_pass <= run_pass;
+        end
+        if (run_count + 1 >= run_cycles - 1 + ((done_skew > 0) ? done_skew : 0)) begin
+          run_count <= -1;
+        end
+      end
+    end else if (rst || bist_abort) begin
+      run_count <= -1;
+    end
+  end
+
+  // Where the APB side first samples busy low and done high. The two clocks
+  // never have coincident rising edges here, so every synchronizer on
+  // apb_pclk sees an edge in the same cycle as this sampler.
+  int   apb_edge = 0;
+  int   busy_fall_edge = 0;
+  int   done_rise_edge = 0;
+  logic busy_sampled = 1'b0;
+  logic done_sampled = 1'b0;
+
+  always @(posedge apb_pclk) begin
+    apb_edge++;
+    if (busy_sampled && !bist_busy) begin
+      busy_fall_edge = apb_edge;
+    end
+    if (!done_sampled && bist_done) begin
+      done_rise_edge = apb_edge;
+    end
+    busy_sampled = bist_busy;
+    done_sampled = bist_done;
+  end
+
+  // One BIST run with STATUS read back to back from the completed start on.
+  // Every read must show busy or done, and the first read with busy clear
+  // must already show done, the pass summary and BIST_RESULT.
+  int order_count [3] = '{0, 0, 0};     // done seen a cycle before, with, a cycle after busy falls
+
+  task automatic bist_run(input int length, input int skew, input logic [18:0] flags);
+    string       run;
+    logic [31:0] status;
+    logic [31:0] result;
+    logic        error;
+    int          reads;
+    bit          busy_seen;
+    bit          done_clear_seen;
+    int          order;
+
+    run = $sformatf("BIST run of %0d cycles, done %0d cycles after busy", length, skew);
+    run_cycles = length;
+    done_skew = skew;
+    run_pass = flags;
+    @(negedge apb_pclk);
+    apb_chained(1'b1, 12'h010, 32'h0000_0001, result, error);
+    if (error) begin
+      errors++;
+      $display("MISMATCH %s: start refused", run);
+      return;
+    end
+
+    // Poll
+    reads = 0;
+    busy_seen = 1'b0;
+    done_clear_seen = 1'b0;
+    forever begin
+      apb_chained(1'b0, 12'h008, 32'd0, status, error);
+      reads++;
+      if (reads == 1 && !status[2]) begin
+        errors++;
+        $display("MISMATCH %s: STATUS 0x%08h in the first read after the start", run, status);
+      end
+      if (!status[2] && !status[3]) begin
+        errors++;
+        $display("MISMATCH %s: STATUS 0x%08h in read %0d, neither busy nor done", run, status, reads);
+      end
+      if (status[2]) begin
+        busy_seen = 1'b1;
+        done_clear_seen |= ~status[3];
+      end
+      if (busy_seen && !status[2]) begin
+        break;
+      end
+      if (reads > 2 * length) begin
+        errors++;
+        $display("MISMATCH %s: STATUS bit 2 never cleared", run);
+        psel = 1'b0;
+        penable = 1'b0;
+        return;
+      end
+    end
+
+    // First read with busy clear, then the result at once
+    expect_equal({run, ": STATUS bits 4:3 in the first read without busy"}, 32'(status[4:3]), {30'd0, &flags, 1'b1});
+    apb_chained(1'b0, 12'h014, 32'd0, result, error);
+    expect_equal({run, ": BIST_RESULT after the first read without busy"}, result, 32'(flags));
+    if (!done_clear_seen) begin
+      errors++;
+      $display("MISMATCH %s: STATUS bit 3 never cleared after the start", run);
+    end
+
+    // Done holds
+    repeat (4) begin
+      apb_chained(1'b0, 12'h008, 32'd0, status, error);
+      expect_equal({run, ": STATUS bits 4:2 after the run"}, 32'(status[4:2]), {29'd0, &flags, 2'b10});
+    end
+
+    order = done_rise_edge - busy_fall_edge;
+    if (order >= -1 && order <= 1) begin
+      order_count[order + 1]++;
+    end else begin
+      $display("BENCH FAIL %s: done seen %0d cycles from busy", run, order);
+      $finish;
+    end
+  endtask
+
+  // A run aborted by a reset. STATUS bit 2 clears and stays clear, and bits 3
+  // and 4 and BIST_RESULT read 0.
+  task automatic bist_aborted(input string run, input int reads_wanted);
+    logic [31:0] status;
+    logic [31:0] result;
+    logic        error;
+    int          reads;
+    int          quiet_reads;
+    bit          busy_cleared;
+
+    reads = 0;
+    quiet_reads = 0;
+    busy_cleared = 1'b0;
+    while (quiet_reads < reads_wanted) begin
+      apb_chained(1'b0, 12'h008, 32'd0, status, error);
+      reads++;
+      if (status[4:3] != 2'b00) begin
+        errors++;
+        $display("MISMATCH %s: STATUS 0x%08h in read %0d, done or passed", run, status, reads);
+      end
+      if (busy_cleared && status[2]) begin
+        errors++;
+        $display("MISMATCH %s: STATUS 0x%08h in read %0d, busy again", run, status, reads);
+      end
+      busy_cleared |= ~status[2];
+      quiet_reads = (status == 32'd0) ? quiet_reads + 1 : 0;
+      if (reads > 400) begin
+        errors++;
+        $display("MISMATCH %s: STATUS 0x%08h after %0d reads", run, status, reads);
+        break;
+      end
+    end
+    if (quiet_reads == reads_wanted) begin
+      $display("%s: STATUS clear after %0d reads", run, reads - reads_wanted);
+    end
+    apb_chained(1'b0, 12'h014, 32'd0, result, error);
+    expect_equal({run, ": BIST_RESULT"}, result, 32'd0);
+  endtask
 
   // TESTS
   logic [31:0] value;
@@ -598,6 +806,69 @@ module ecc_apb_tb;
     expect_equal("first decoder_enable after core reset", 32'(decoder_enable), 32'h1);
     wait_core_out_of_reset();
     read_expect(12'h008, 32'h0000_0000, 1'b0);
+
+    // BIST run of full length, STATUS read back to back
+    $display("bist run");
+    engine_on = 1'b1;
+    core_quiet = 1'b1;
+    bist_run(2565, 0, '1);
+
+    // End of the run swept. Done comes up to five core cycles before or after
+    // busy falls, and the run length moves the end through two read periods,
+    // so the APB side sees busy and done in one cycle and a cycle apart in
+    // either order, with every read phase.
+    $display("bist end sweep");
+    for (int skew = -5; skew <= 5; skew++) begin
+      for (int shift = 0; shift < 12; shift++) begin
+        bist_run(120 + shift, skew, (shift == 5) ? 19'h7bfff : '1);
+      end
+    end
+    $display("bist end sweep: done a cycle before busy falls %0d, with it %0d, a cycle after %0d",
+             order_count[0], order_count[1], order_count[2]);
+    for (int order = 0; order < 3; order++) begin
+      if (order_count[order] < 10) begin
+        errors++;
+        $display("MISMATCH bist end sweep: order %0d reached %0d times", order - 1, order_count[order]);
+      end
+    end
+
+    // Core reset in a run
+    $display("bist aborted by a core reset");
+    run_cycles = 2565;
+    done_skew = 0;
+    @(negedge apb_pclk);
+    apb_chained(1'b1, 12'h010, 32'h0000_0001, value, error);
+    expect_equal("start before core reset pslverr", 32'(error), 32'd0);
+    core_cycles(100);
+    read_expect(12'h008, 32'h0000_0004, 1'b0);
+    fork
+      begin
+        core_cycles(100);
+        rst_n = 1'b0;
+        core_cycles(30);
+        rst_n = 1'b1;
+      end
+      begin
+        @(negedge apb_pclk);
+        bist_aborted("core reset in a BIST run", 300);
+      end
+    join
+
+    // APB reset in a run
+    $display("bist aborted by an apb reset");
+    wait_config_valid();
+    @(negedge apb_pclk);
+    apb_chained(1'b1, 12'h010, 32'h0000_0001, value, error);
+    expect_equal("start before apb reset pslverr", 32'(error), 32'd0);
+    repeat (20) read_expect(12'h008, 32'h0000_0004, 1'b0);
+    @(negedge apb_pclk);
+    apb_presetn = 1'b0;
+    repeat (3) @(negedge apb_pclk);
+    apb_presetn = 1'b1;
+    @(negedge apb_rst);
+    @(negedge apb_pclk);
+    bist_aborted("apb reset in a BIST run", 300);
+    engine_on = 1'b0;
 
     if (errors == 0) begin
       $display("BENCH PASS");

@@ -173,6 +173,119 @@ module ecc_lane_tb;
     end
   endtask
 
+  // STREAM DRIVER
+  // tvalid is held high from beat to beat, so the next beat is on offer in
+  // the cycle after a handshake. lane_tready does not follow lane_tvalid
+  // within a cycle, so its value at the falling edge is the one at the next
+  // rising edge.
+  int beats_taken = 0;
+  int stream_frame = 0;
+  int stream_beat = 0;
+
+  task automatic offer_cycle(input logic [31:0] data, input logic last, output bit taken);
+    s_tvalid = 1'b1;
+    s_tdata = data;
+    s_tlast = last;
+    taken = s_tready;
+    @(negedge clk);
+    if (taken) begin
+      beats_taken++;
+      last_beat_time = $time - 0.5ns;
+    end
+  endtask
+
+  task automatic offer_beat(input logic [31:0] data, input logic last, input string what);
+    bit taken;
+    int waited;
+    waited = 0;
+    do begin
+      offer_cycle(data, last, taken);
+      waited++;
+    end while (!taken && waited < 400);
+    check(taken, $sformatf("%s not taken in %0d cycles", what, waited));
+  endtask
+
+  // Good frames from stream_frame and stream_beat on, for a number of cycles
+  // or up to the end of the frame on offer. The beat on offer at the end stays
+  // on offer.
+  task automatic stream_frames(input int cycles, input bit to_frame_end);
+    bit taken;
+    bit ended;
+    int count;
+    ended = 1'b0;
+    count = 0;
+    while (to_frame_end ? !ended : count < cycles) begin
+      offer_cycle(beats[stream_frame * Beats + stream_beat], stream_beat == Beats - 1, taken);
+      count++;
+      if (taken && stream_beat == Beats - 1) begin
+        good_frames.push_back(stream_frame);
+        if (expected_vector(stream_frame) != '0) vector_frames.push_back(stream_frame);
+        stream_frame = (stream_frame + 1) % VectorFrames;
+        stream_beat = 0;
+        ended = 1'b1;
+      end else if (taken) begin
+        stream_beat++;
+      end
+      if (to_frame_end && count > 4000) begin
+        check(1'b0, $sformatf("frame %0d stopped at beat %0d", stream_frame, stream_beat));
+        break;
+      end
+    end
+  endtask
+
+  // A frame of length beats, its lane_tlast on the last, in which the enable
+  // is cleared as beat disable_beat is offered. A good frame runs at full rate
+  // before it, and good frames follow it at once. Once its lane_tlast is
+  // taken, the disabled lane takes no beat and reports no frame beyond the
+  // one before and this one, if good. With the enable set again the good
+  // frame on offer is taken and decoded.
+  task automatic disable_in_frame(input string name, input int length, input int disable_beat, input bit good);
+    int  seen_errors;
+    int  seen_received;
+    int  seen_taken;
+    int  first_late;
+    seen_errors = framing_errors;
+    seen_received = received;
+    stream_frames(0, 1'b1);
+
+    // Frame in which the enable is cleared
+    for (int i = 0; i < length; i++) begin
+      if (i == disable_beat) enable = 1'b0;
+      offer_beat(good ? beats[stream_frame * Beats + i] : $urandom, i == length - 1,
+                 $sformatf("%s: beat %0d", name, i));
+    end
+    if (good) begin
+      good_frames.push_back(stream_frame);
+      if (expected_vector(stream_frame) != '0) vector_frames.push_back(stream_frame);
+      stream_frame = (stream_frame + 1) % VectorFrames;
+    end
+
+    // Good frames offered at once
+    seen_taken = beats_taken;
+    first_late = -1;
+    for (int cycle = 1; cycle <= 600; cycle++) begin
+      stream_frames(1, 1'b0);
+      if (first_late < 0 && beats_taken != seen_taken) first_late = cycle;
+    end
+    check(first_late < 0, $sformatf("%s: disabled lane took a beat %0d cycles after lane_tlast, %0d beats in all",
+                                    name, first_late, beats_taken - seen_taken));
+    check(received == seen_received + 1 + int'(good),
+          $sformatf("%s: %0d frames received, expected %0d", name, received - seen_received, 1 + int'(good)));
+    check(framing_errors == seen_errors + int'(!good),
+          $sformatf("%s: %0d framing errors, expected %0d", name, framing_errors - seen_errors, int'(!good)));
+
+    // Enabled again
+    enable = 1'b1;
+    seen_received = received;
+    stream_frames(0, 1'b1);
+    s_tvalid = 1'b0;
+    s_tlast = 1'b0;
+    repeat (600) @(negedge clk);
+    check(received == seen_received + 1, $sformatf("%s: good frame after the enable is set again not received", name));
+    check(good_frames.size() == 0, $sformatf("%s: %0d frames not read out", name, good_frames.size()));
+    check(idle, $sformatf("%s: lane not idle", name));
+  endtask
+
   // LATENCY
   // From the edge that takes beat 271 to the first cycle with the vector or
   // the clean head on offer.
@@ -372,6 +485,20 @@ module ecc_lane_tb;
     repeat (300) @(negedge clk);
     check(good_frames.size() == 0, "frames lost in the long run");
     check(expected_seq == 259, $sformatf("%0d frames since reset", expected_seq));
+
+    // Lane disabled in a frame, with the next frame offered in the cycle after
+    // its lane_tlast. Each case runs twice, the enable cleared one beat apart,
+    // because a disabled lane may take beats at any rate.
+    for (int phase = 0; phase < 2; phase++) begin
+      $display("case: disabled in a good frame");
+      disable_in_frame("good frame", Beats, 150 + phase, 1'b1);
+      $display("case: disabled in a short frame");
+      disable_in_frame("short frame", 120, 55 + phase, 1'b0);
+      $display("case: disabled while a long frame counts");
+      disable_in_frame("long frame", Beats + 30, 200 + phase, 1'b0);
+      $display("case: disabled while a long frame is discarded");
+      disable_in_frame("long frame tail", Beats + 40, Beats + 10 + phase, 1'b0);
+    end
 
     if (errors == 0) begin
       $display("PASS ecc_lane_tb: lane latency %0d cycles, %0d read collisions", latency_max, collisions);
