@@ -462,8 +462,10 @@ Counters and configuration
 Each lane gives one-cycle pulses ``frame_received`` (a complete frame was
 taken) and ``framing_error`` (a frame was dropped). Each gather gives pulses
 ``frame_clean``, ``frame_corrected`` and ``frame_uncorrectable`` with
-``rows_corrected`` (4 bits) and ``bits_corrected`` (5 bits) on the status
-beat's handshake. ``u_apb`` counts these in the core domain.
+``rows_corrected`` (4 bits) and ``bits_corrected`` (5 bits) two cycles after
+the handshake that moves the status beat from the gather into its output port,
+not the one at the pins. ``u_apb`` registers the pulses once more and counts
+them in the core domain in the next cycle.
 
 Each event counter is two 16-bit halves. The carry out of the low half is
 registered and added to the high half in the next cycle, so that no adder is
@@ -569,6 +571,13 @@ of each frame.
 - Beat 271 without ``lane_tlast`` starts a long frame. It is dropped and counted
   as a framing error, and the lane discards beats up to and including the next
   ``lane_tlast``.
+- ``lane_tready`` is a register computed from the beat in the input register,
+  so the end of a short frame, or of a long frame's discard, is seen a cycle
+  after the next beat could be taken. While its enable is clear, a lane that
+  is within a frame or a discard drops ``lane_tready`` in every cycle after it
+  was high. Every beat is then in the input register before the next can be
+  taken, and the lane stops at the frame's ``lane_tlast`` without a pin on the
+  path to ``lane_tready``.
 
 Queue
 ~~~~~
@@ -665,7 +674,11 @@ Clocks, resets and modes
 
 - ``clk`` is the core clock (678 ps). ``apb_pclk`` is 250 MHz and asynchronous
   to it. Modes are ``func`` and ``shift``. In ``shift`` both clocks run at
-  100 MHz with ``scan_en`` and ``test_mode`` high.
+  100 MHz with ``scan_en`` and ``test_mode`` high. No crossing assumes a
+  ratio of the two clocks, so ``apb_pclk`` may run slower than 250 MHz and
+  unevenly, with no cycle shorter than 4 ns, and may stop between transfers.
+  After a ``CTRL`` write or a reset it must run until ``STATUS`` bits 0 and 1
+  are clear, or the core may not take the configuration.
 - ``rst_n`` and ``apb_presetn`` are asserted asynchronously into a
   ``reset_sync`` of their own domain. Its first two flops have an asynchronous
   clear and are the only non-scan flops. They are followed by two flops with no
@@ -691,7 +704,10 @@ Clocks, resets and modes
   every lane and decoder, so traffic continues. It aborts a running BIST.
 - Crossings use ``sync_2ff`` with a request and acknowledge handshake. Counters
   are read through a snapshot that is held stable while the APB side samples
-  it. Each crossing is bounded by ``set_max_delay -ignore_clock_latency`` with a
+  it. The BIST's busy and done levels leave the core on the same edge and
+  cross in two synchronizers, which can resolve a cycle apart, and the result
+  is registered a cycle after done. ``STATUS`` bit 2 is therefore busy stretched
+  by two ``apb_pclk`` cycles. Each crossing is bounded by ``set_max_delay -ignore_clock_latency`` with a
   hold false path. There is no multicycle path inside a clock.
 
 Power
@@ -761,10 +777,10 @@ Test
   hold with so few APB flops, and the domain rule is the one that matters for
   shift timing.
 - BIST is started and read over APB. A start is accepted only when the core is
-  quiet, otherwise the access ends with ``apb_pslverr``. During BIST
-  ``lane_tready`` and ``out_tvalid`` stay low whatever the configuration says,
-  and a core or APB reset aborts it. It runs March C- on all 19 macros at once
-  and reports a pass bit for each macro.
+  quiet and no BIST is running, otherwise the access ends with
+  ``apb_pslverr``. During BIST ``lane_tready`` and ``out_tvalid`` stay low
+  whatever the configuration says, and a core or APB reset aborts it. It runs
+  March C- on all 19 macros at once and reports a pass bit for each macro.
 
 Size
 ----

@@ -319,6 +319,43 @@ Review findings
    * - R10 row index
      - latency run: row 0 alone and row 67 alone
 
+Unit testbenches
+----------------
+
+Each unit bench in ``tb/unit`` drives one unit at its ports. ``make unit``
+runs them all in the simulator and passes only on a clean exit and a last
+verdict line of PASS. CI runs it. The sign-off command's bench group runs
+only the top-level testbench, so it does not count them.
+
+- The APB bench reads ``STATUS`` back to back across the end of BIST runs. The
+  bench stands in for the BIST engine and skews done against busy from five
+  core cycles before to five after, over twelve run lengths, so that the APB
+  side sees them in the same cycle and a cycle apart in both orders (each
+  order at least ten times). Every read from the completed start must show
+  bit 2 or bit 3, and the first read without bit 2 must show bits 3 and 4 and
+  the result. Runs cut by a core reset and by an APB reset must end with
+  ``STATUS`` 0 and no busy left.
+- The lane bench clears a lane's enable within a good frame, a short frame, a
+  long frame and a long frame's discard, each followed at once by good frames
+  with ``lane_tvalid`` held high. No beat may be taken after the ``lane_tlast``
+  that ends the frame, the frame counts must be exact, and with the enable set
+  again the next frame must be taken and decoded.
+
+On the RTL before the stretch of ``STATUS`` bit 2 and the disabled lane's
+ready, the APB bench failed with 136 mismatches and the lane bench with 12
+errors. A stretch of one cycle fails 26 mismatches, in 13 of the 132 runs.
+
+- Metastability is not simulated. The skew of done against busy stands in for
+  two synchronizers that resolve a cycle apart, and only the sweep catches a
+  one-cycle stretch, in runs with done two to five core cycles late.
+- A core reset between the fall of busy and the rise of done is not run.
+- The lane bench drives ``enable`` directly. The path from a ``CTRL`` write to
+  the lane is checked only by the top-level testbench.
+- The lane bench runs in the project's simulator only. Its vector arrays hold
+  eight frames and the vector file sixteen, which Verilator refuses.
+- The APB bench ends with ``BENCH FAIL`` and a clean exit on a mismatch, so
+  ``make unit`` reads its last line.
+
 Mutants
 -------
 
@@ -500,8 +537,8 @@ Not checked
   core is idle. It is masked in the other ``STATUS`` reads (during a core
   reset, after an APB reset and in the BIST runs), which follow a reset or a
   ``CTRL`` write closely.
-  Whether the core takes the default configuration after an APB reset alone is
-  not specified, so the runs write ``CTRL`` again after one.
+  The runs write ``CTRL`` again after an APB reset alone, so that the core
+  takes the defaults then, as the interface says, is not checked.
 - Scan shift, in the testbench. It holds ``scan_en`` and ``test_mode`` low,
   and the RTL ties ``scan_out`` low because the chains are stitched in the
   layout. The project's own scan shift simulation (``make scan-sim``) traces
