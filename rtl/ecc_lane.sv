@@ -632,7 +632,8 @@ module ecc_lane #(
   // falls, which keeps the queue's arbiter off this path.
   // A disabled lane takes the rest of its frame every other cycle. A lane_tlast
   // is then in the input register before tready can rise again, so no beat of
-  // the next frame is taken, and the pins stay off this path.
+  // the next frame is taken, and the pins stay off this path. The root gate
+  // still opens on ready_next, at most a cycle more than it must.
   logic at_boundary;
   logic slot_free;
   logic offer_last;
@@ -643,13 +644,13 @@ module ecc_lane #(
                                | (~in_valid & ~discard & (beat == 9'(LastBeat))));
 
   assign ready_next = (awake | lane_busy) & config_valid & ~bist_active & ~good_end & ~hold
-                    & ~offer_last & ~(ready_q & ~enable) & (~at_boundary | (enable & slot_free));
+                    & ~offer_last & (~at_boundary | (enable & slot_free));
 
   always_ff @(posedge clk) begin
     if (rst) begin
       ready_q <= 1'b0;
     end else begin
-      ready_q <= ready_next;
+      ready_q <= ready_next & (enable | ~ready_q);
     end
   end
 
