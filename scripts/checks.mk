@@ -19,11 +19,12 @@ IR_SOURCE ?= signoff
 IR_SIGNOFF = $(BUILD)/signoff/$(DESIGN)/ir
 IR_OWN = $(BUILD)/ir/$(CHECK_STAGE)
 IR_PICTURE = $(BUILD)/picture/$(DESIGN)_ir.png
-# Release 1.0's whole sign-off run bounds the full-load standard-cell power and
-# each rail's drop at full load (VDD 0.893%, VSS 0.857%), so that no later
-# layout takes the parent's share.
+# Release 1.0's whole sign-off run bounds the full-load standard-cell power,
+# and release 1.4's, the first at the 50 um bump array, each rail's drop at
+# full load (VDD 2.086%, VSS 1.899%), so that no later layout takes the
+# parent's share.
 FULL_LOAD_CELL_MW = 42.532
-IR_CEILINGS = --max-drop-pct VDD=0.894 --max-drop-pct VSS=0.858
+IR_CEILINGS = --max-drop-pct VDD=2.09 --max-drop-pct VSS=1.90
 
 .PHONY: scan-sim power-figures ir-map reset-xcheck own-figures clock-report
 

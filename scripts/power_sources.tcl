@@ -1,9 +1,11 @@
-# Run by the layout tool after the power grid stage. Writes the bump feed
-# points into the [power] table of the sign-off configuration.
+# POWER_SOURCES_CHECK=1 compares the [power] table with what the database
+# gives and fails on any difference, instead of writing it.
 source flow/common.tcl
 source flow/sakaraha_ecc/setup.tcl
 
-load_stage pdn slow
+set stage [expr {[info exists ::env(POWER_SOURCES_STAGE)] ? $::env(POWER_SOURCES_STAGE) : "final"}]
+set check_only [expr {[info exists ::env(POWER_SOURCES_CHECK)] && $::env(POWER_SOURCES_CHECK)}]
+load_stage $stage slow
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set die [$block getDieArea]
@@ -11,14 +13,13 @@ set width [expr {[$die dx] / double($dbu)}]
 set height [expr {[$die dy] / double($dbu)}]
 
 # BUMP SITES
-# A checkerboard at half the bump pitch, centred on the die, so that each rail
-# has its bumps at the full pitch in x and in y.
-set step [expr {$bump_pitch / 2.0}]
+# One array at the bump pitch, centred on the die, with VDD and VSS
+# alternating in x and in y.
 set half_pad [expr {$bump_pad / 2.0}]
-set columns [expr {int(floor(($width - $bump_pad) / $step)) + 1}]
-set rows [expr {int(floor(($height - $bump_pad) / $step)) + 1}]
-set x0 [expr {($width - ($columns - 1) * $step) / 2.0}]
-set y0 [expr {($height - ($rows - 1) * $step) / 2.0}]
+set columns [expr {int(floor(($width - $bump_pad) / $bump_pitch)) + 1}]
+set rows [expr {int(floor(($height - $bump_pad) / $bump_pitch)) + 1}]
+set x0 [expr {($width - ($columns - 1) * $bump_pitch) / 2.0}]
+set y0 [expr {($height - ($rows - 1) * $bump_pitch) / 2.0}]
 
 # M9 STRAPS
 set m9 [[ord::get_db_tech] findLayer M9]
@@ -43,8 +44,8 @@ set bumps {VDD 0 VSS 0}
 for {set column 0} {$column < $columns} {incr column} {
     for {set row 0} {$row < $rows} {incr row} {
         set net [expr {($column + $row) % 2 == 0 ? "VDD" : "VSS"}]
-        set bx [expr {$x0 + $column * $step}]
-        set by [expr {$y0 + $row * $step}]
+        set bx [expr {$x0 + $column * $bump_pitch}]
+        set by [expr {$y0 + $row * $bump_pitch}]
         set fed 0
         foreach strap [dict get $straps $net] {
             lassign $strap x1 x2 y1 y2
@@ -77,14 +78,26 @@ set last [string first $end $text]
 if {$first < 0 || $last < $first} {
     error "power sources: $config has no generated section"
 }
-set section "$begin from the power grid; edit the script, not these lines\n"
-append section "# [dict get $bumps VDD] VDD and [dict get $bumps VSS] VSS bumps, $bump_pad um pads at $bump_pitch um per rail\n"
+set section "$begin from the $stage database; edit the script, not these lines\n"
+append section "# [dict get $bumps VDD] VDD and [dict get $bumps VSS] VSS bumps alternating on a $columns x $rows array at\n"
+append section "# $bump_pitch um pitch, $bump_pad um pads, each fed at the points of its rail's M9 straps under the pad\n"
 foreach net {VDD VSS} {
     append section "sources.$net = \[\n    [join [dict get $points $net] ",\n    "],\n\]\n"
 }
-set text "[string range $text 0 [expr {$first - 1}]]$section[string range $text $last end]"
-set fd [open $config w]
-puts -nonewline $fd $text
-close $fd
-puts [format "power sources: %d VDD and %d VSS bumps, %d and %d points" \
+set summary [format "%d VDD and %d VSS bumps, %d and %d points" \
     [dict get $bumps VDD] [dict get $bumps VSS] [llength [dict get $points VDD]] [llength [dict get $points VSS]]]
+set current [string range $text $first [expr {$last - 1}]]
+
+if {$check_only} {
+    if {$current ne $section} {
+        puts "power sources: FAIL $config's \[power\] sources differ from the $stage database's ($summary); run make power-sources"
+        exit 1
+    }
+    puts "power sources: pass $config matches the $stage database ($summary)"
+} else {
+    set text "[string range $text 0 [expr {$first - 1}]]$section[string range $text $last end]"
+    set fd [open $config w]
+    puts -nonewline $fd $text
+    close $fd
+    puts "power sources: wrote $summary"
+}

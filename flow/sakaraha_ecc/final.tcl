@@ -4,7 +4,9 @@ set_thread_count $threads
 
 file mkdir $build_dir/final
 read_libraries {slow fast}
-read_db $build_dir/eco/$design.odb
+# FLOW_FINAL_FROM names the stage before this one, the ECO stage unless set.
+set final_from [expr {[info exists ::env(FLOW_FINAL_FROM)] ? $::env(FLOW_FINAL_FROM) : "eco"}]
+read_db $build_dir/$final_from/$design.odb
 set ::clock_tree_built 1
 log_begin $build_dir/final/constraints.log
 read_constraints

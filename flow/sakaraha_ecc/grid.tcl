@@ -3,7 +3,8 @@
 # the macros' straps at the core's pitch, and the ECO stage, which builds it
 # again with a finer pitch over the macros (eco.tcl says why).
 proc define_supply_grid {block macro_pitch} {
-    global m7_pitch m7_period_tracks core_strap_pitch macro_masters macro_halo
+    global m7_pitch m7_period_tracks core_strap_pitch macro_masters macro_halo m8_strap_width m8_strap_pitch \
+        m9_strap_width m9_strap_pitch
     set dbu [$block getDefUnits]
     set core [$block getCoreArea]
     set core_left [expr {[$core xMin] / double($dbu)}]
@@ -30,8 +31,10 @@ proc define_supply_grid {block macro_pitch} {
     add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $core_strap_pitch -offset 0.75
     add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.504
     add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing $m7_spacing -pitch $m7_period -offset $m7_start
-    add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.0 -extend_to_boundary
-    add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.0 -extend_to_boundary
+    add_pdn_stripe -grid core -layer M8 -width $m8_strap_width -spacing [expr {$m8_strap_pitch / 2.0 - $m8_strap_width}] \
+        -pitch $m8_strap_pitch -offset 2.0 -extend_to_boundary
+    add_pdn_stripe -grid core -layer M9 -width $m9_strap_width -spacing [expr {$m9_strap_pitch / 2.0 - $m9_strap_width}] \
+        -pitch $m9_strap_pitch -offset 2.0 -extend_to_boundary
     add_pdn_connect -grid core -layers {M1 M2}
     add_pdn_connect -grid core -layers {M2 M5}
     add_pdn_connect -grid core -layers {M5 M6}

@@ -77,10 +77,22 @@ set max_routing_layer M7
 set min_clock_layer M4
 
 # POWER
-set bump_pitch 50.0                ;# per rail
+set bump_pitch 50.0                ;# VDD and VSS alternate on one array
 set bump_pad 16.0                  ;# pad footprint fed as several points
 set core_strap_pitch 2.16          ;# M5 straps of each supply over the rows
 set macro_strap_pitch 1.08         ;# M5 straps of each supply over a macro's M4 rails
+set m8_strap_width 2.0             ;# M8 and M9 straps, each supply once a pitch
+set m8_strap_pitch 8.0
+set m9_strap_width 2.0
+set m9_strap_pitch 6.0
+# Release 1.2's layout, the start of release 1.4's ECO, has both at 1.6 um
+# every 10 um; the patch stage builds the grid again.
+if {[info exists ::env(FLOW_RELEASE_1_2_GRID)]} {
+    set m8_strap_width 1.6
+    set m8_strap_pitch 10.0
+    set m9_strap_width 1.6
+    set m9_strap_pitch 10.0
+}
 
 # PLACEMENT
 set place_density 0.60
