@@ -6,24 +6,44 @@ two copies, each serving eight flash channels. Ports, registers and their
 behaviour are in "Sakaraha-ECC interface", resets and clocking in
 "Sakaraha-ECC specification", section Clocks, resets and modes.
 
-Release 1.2 is commit 1127e0a: release 1.1's layout (commit f96185c, the
-frozen RTL of commit cdbafa7 with every unit held to a region by the data
-flow) with a supply ECO on the routed database ("Static drop by ECO" in
-runs/). Release 1.1 (commit f96185c) and release 1.0 (commit 9f9702d) are
-each rebuilt from their own commit with ``make signoff``. Every view below is
-rebuilt by make from a clean checkout, and the views committed in
-``views/`` matched the whole run's rebuilt views. Release 1.2's whole
-sign-off and its release run both pass ("Release 1.2" in runs/).
+Release 1.4 is release 1.2's routed database (commit 1127e0a) with a
+functional ECO: two RTL faults mended in 15 cells, and the supply grid's M8
+and M9 straps built again for the 50 um bump array ("Sakaraha-ECC
+specification", section Functional ECO). Release 1.2 is release 1.1's layout
+(commit f96185c, the frozen RTL of commit cdbafa7 with every unit held to a
+region by the data flow) with a supply ECO on the routed database ("Static
+drop by ECO" in runs/). Releases 1.2, 1.1 and 1.0 (commit 9f9702d) are each
+rebuilt from their own commit with ``make signoff``. Every view below is
+rebuilt by make from a clean checkout, and the views committed in ``views/``
+must match the whole run's rebuilt views ("Release 1.4" in runs/).
+
+Changes from 1.2
+----------------
+
+- ``STATUS`` bit 2 (BIST busy) stays set until bits 3 and 4 and
+  ``BIST_RESULT`` hold the result, and clears up to two ``apb_pclk`` cycles
+  later than in release 1.2. Software that waits for bit 2 to clear and then
+  reads the result no longer sees a finished run as neither busy nor done.
+- A lane whose enable is cleared within a frame takes the rest of that frame
+  at one beat in two cycles at most, and takes no beat after the
+  ``lane_tlast`` that ends it. Release 1.2 took the whole next frame when a
+  short frame, or a long frame's discard, ended with the next beat offered at
+  once, and a channel sending malformed frames without a gap was never
+  disabled.
+- The supply pins in the abstract are the new M9 straps, 2 um wide, each
+  supply every 6 um, in place of 1.6 um every 10 um. The bumps above them are
+  assumed to alternate on a 50 um array (below).
+- The timing models are new, since the ECO added cells on the lanes' ready
+  paths and the grid's M8 straps are denser over the M7 wires.
 
 Release 1.3, not released
 -------------------------
 
 Release 1.3 (commit 6ea110b) moved each lane's outer syndrome vector to the
 queue in three beats of 64 bits, to relieve the congestion around the queue.
-It passed a whole sign-off, but it is not released, and main's head carries
-release 1.2's design again ("Release 1.3" in runs/). The views in ``views/``
-are release 1.2's, the same as those of commit 1127e0a. A parent that had
-read release 1.3's notes should know what it would have changed:
+It passed a whole sign-off, but it is not released, and release 1.4 builds
+on release 1.2's design ("Release 1.3" in runs/). A parent that had read
+release 1.3's notes should know what it would have changed:
 
 - When all eight lanes end an errored frame in the same cycle, the k-th lane
   taken would hold ``lane_tready`` low for 9 + 3k cycles after its last beat
@@ -33,8 +53,8 @@ read release 1.3's notes should know what it would have changed:
   setup at the slow corner (``out_tdata[253]``), against +24.8 ps in
   release 1.2.
 
-Changes from 1.1
-----------------
+Changes from 1.1 to 1.2
+-----------------------
 
 - The M5 straps over the 19 macros stand at 1.08 um in place of 2.16 um,
   and 170 clock cells moved a few microns inward from row ends that lay
@@ -290,19 +310,25 @@ without cell delays, so all of these are estimates.
      - 15%
      - ``make power-figures``
 
-The static drop at full load is 0.73% on VDD and 0.78% on VSS (5.14 and
-5.44 mV), against 2.4%, which is the limit of 3% at 1.25 times full load
-scaled to full load. Release 1.1's was 0.79% and 0.90%, release 1.0's 0.89%
-and 0.86%. The worst pins on both rails are lane 7's lower buffer macro's
-supply pins. The map is ``runs/ir_map.png`` (``make ir-map``, from the whole
-sign-off run's grid analysis), with the bumps fed as their pad footprints on
-the M9 straps. Each macro's current counts its Liberty power at the
+The static drop at full load is 2.09% on VDD and 1.90% on VSS (14.6 and
+13.3 mV), against 2.4%, which is the limit of 3% at 1.25 times full load
+scaled to full load. The worst pins are the supply pins of the lower buffer
+macros of lanes 7 (VDD) and 0 (VSS), in the die's south corners, whose
+current crosses up to 65 um of M8 to the nearest bump of its rail. The
+bumps are assumed to alternate VDD and VSS on one array at 50 um pitch,
+6 by 3 and centred on the die (9 of each, the first VDD bump at x = 25.4 um,
+y = 25.2 um), each fed as its 16 um pad footprint on the M9 straps under it.
+A parent with another bump array must feed the block's M9 straps at least as
+well. The map is ``runs/ir_map.png`` (``make ir-map``, from the whole sign-off
+run's grid analysis). Each macro's current counts its Liberty power at the
 workload's activity plus the specification's every-cycle figure (about
 6.6 mW for a lane buffer), so the drop is an estimate on the high side.
-Scaled to 1.25 times full load the block's own drop is about 0.97%, which
-leaves about 2.0% of the supply (14 mV at 0.7 V) for the package and the
-chip's grid above the bumps, since the drops add. The figures are in
-"Release 1.2" in runs/.
+Scaled to 1.25 times full load the block's own drop is about 2.6%, which
+leaves about 0.4% of the supply (2.7 mV at 0.7 V) for the package and the
+chip's grid above the bumps, since the drops add. Release 1.2's figures
+(0.73% and 0.78%) fed the grid at 36 bumps of each rail, four times as many,
+and its share of about 2.0% for the package does not hold at the array. The
+figures are in "Release 1.4" in runs/.
 
 Test
 ----

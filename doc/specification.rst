@@ -990,7 +990,8 @@ Routing, grid and drop
   8.3 um. The stripes are M7 routing blockages.
 - The grid has M1 and M2 rails, M5 and M6 straps (also over the macros, whose
   supply pins are on M4), via stacks through M7 placed only between the
-  reserved stripes, and an M8 and M9 mesh of 1.6 um straps. The M5 straps
+  reserved stripes, and an M8 and M9 mesh of 2 um straps, each supply once
+  every 8 um on M8 and every 6 um on M9. The M5 straps
   stand at a pitch of 2.16 um over the core and 1.08 um over the macros: a
   lane buffer's macro draws the most current of any instance, and reaches
   the M6 straps through its M5 straps alone. The grid stage builds the core
@@ -1002,8 +1003,13 @@ Routing, grid and drop
   core's strap pitch beyond the outermost strap of either supply in its
   row: the ECO stage moves such cells inward, and the own figures fail on
   any.
-- VDD and VSS bumps sit on M9 at 50 um pitch per rail (36 of each), each fed
-  as a 16 um pad footprint through up to eight points on the straps under it.
+- VDD and VSS bumps alternate on one array at 50 um pitch, 6 by 3 and
+  centred on the die (9 of each, the first VDD bump at x = 25.4 um,
+  y = 25.2 um). Each is fed as a 16 um pad footprint at four points on each
+  M9 strap of its rail under it (12 a bump). ``make power-sources`` writes
+  these points into the sign-off configuration from the final database, and
+  ``make check-power-sources``, which ``make signoff`` and CI run, fails when
+  they differ from it.
 - The drop is judged at 1.25 times full-load power against 3%, so the block
   must stay within 2.4% at full load. The lane band carries about 1.7 W/mm2 of
   macro power at the macros' every-cycle figures. A single feed point per bump
@@ -1013,8 +1019,17 @@ Routing, grid and drop
   and at the workload's full-load phase, 0.89%. Release 1.1's placement by
   regions read 0.79% on VDD and 0.90% on VSS, whose worst pin was a clock
   leaf buffer at the end of a row beside a lane macro. With the ECO's grid
-  (release 1.2) it reads 0.73% on VDD and 0.78% on VSS, the worst pins on
-  both rails being lane 7's lower buffer macro's.
+  (release 1.2) it read 0.73% on VDD and 0.78% on VSS, the worst pins on
+  both rails being lane 7's lower buffer macro's. All of these fed the grid
+  at 36 bumps of each rail, four times what the 50 um array gives. At the
+  array, release 1.2's grid (M8 and M9 straps of 1.6 um every 10 um) read
+  3.09% on VDD and 3.43% on VSS, at the lane buffers in the south corners,
+  whose current crosses up to 65 um of M8 to a bump of its rail. Release
+  1.4's M9 straps are as wide and as dense as the layer allows (2 um, 1 um
+  apart), and its M8 straps 2 um every 8 um. M8 adds capacitance to the M7
+  signal wires under it: at 2 um every 6 um on both layers the flow's final
+  setup fell by 1.8 ps against release 1.2's M8, at every 8 um by 0.6 ps
+  ("Release 1.4" in runs/).
 
 Clocking
 ~~~~~~~~
@@ -1036,6 +1051,27 @@ Clocking
   the block's own tree, which a parent timing the block from its model does
   not give, and release 1.0's output ports missed by 9.5 ps from there.
 - ``apb_pclk`` has its own small tree (93 to 97 ps).
+
+Functional ECO
+~~~~~~~~~~~~~~
+
+Release 1.4 is release 1.2's routed database with the RTL change from
+release 1.2 made by hand in the patch stage (``eco/patch.tcl``). The flow
+builds release 1.2's layout again from the RTL with the change taken back out,
+and checks that RTL file for file against release 1.2's. The patch stage
+adds 15 cells and rebuilds the grid's M8 and M9 straps, and no cell of the
+start moves:
+
+- in each lane an OA21 on the reset input of ``ready_q``'s reset gate, from a
+  buffered copy of the lane's enable already in its ready cone (an inverter
+  where that copy has the register's polarity, in lane 3);
+- in ``u_apb`` the scan registers ``busy_tail[1:0]``, stitched into the scan
+  chain after the busy synchronizer, two NOR2s for their reset, an inverter of
+  the APB reset and an AND3 that widens ``STATUS`` bit 2.
+
+New cells are legalized with every start cell locked, their nets are routed
+again, and the final netlist is proven equivalent to the RTL. ``ECO=none``
+lays out the RTL from synthesis instead.
 
 RTL freeze
 ----------
