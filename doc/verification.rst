@@ -349,6 +349,12 @@ errors. A stretch of one cycle fails 26 mismatches, in 13 of the 132 runs.
   two synchronizers that resolve a cycle apart, and only the sweep catches a
   one-cycle stretch, in runs with done two to five core cycles late.
 - A core reset between the fall of busy and the rise of done is not run.
+- The slot bench starts each case from reset, and does not wait two frames
+  of one port with late verdicts at once. It found that a new head frame on
+  lane 0 can raise a read request for row 0 in a cycle in which the port's
+  root gate is still shut, so the lane takes a second read of row 0 that the
+  gather ignores. That was read from the RTL and is not checked by the
+  top-level testbench.
 - The lane bench drives ``enable`` directly. The path from a ``CTRL`` write to
   the lane is checked only by the top-level testbench.
 - The lane bench runs in the project's simulator only. Its vector arrays hold
@@ -456,6 +462,38 @@ through a synchronizer, and the interface bounds the crossing from above only,
 as for mutant 14. The gate itself drives no port, so the main bench cannot
 see the mutant. The specification now says when the root gates are shut, and
 the probe build checks it.
+
+Draw on release 1.4's RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL change of release 1.4 drew the mutants again. In CI's run on commit
+040ba72 the main bench caught 96.7% of all modules' mutants and 90% of the
+control logic's. Mutant 23 (all modules) survived: ``ecc_lane``, ``~ready_q``
+inverted in ``ready_q``'s input, ``ready_next & (enable | ready_q)``, in
+``g_lane[0]``, so a lane disabled within a frame either keeps taking beats
+at full rate or stops for good. The main bench never clears a lane's enable
+within a frame, and it is locked. The lane unit bench's cases for a lane
+disabled within a frame catch it: with the mutation made by hand in a scratch
+copy, ``make unit-ecc_lane`` failed with "short frame: disabled lane took a
+beat 1 cycles after lane_tlast" and "long frame: beat 272 not taken in 400
+cycles". The sign-off command's mutant check does not run the unit benches,
+so mutant 23 stays a survivor there.
+
+Control mutant 93 also survived: ``ecc_port_gather``, ``slot_hit[4]`` stuck
+at 0 in ``g_port[1]``'s ``table_rows`` update, so lane 5's slot 1 never
+counts a verdict. The gather then reads rows of that slot ahead of their
+verdicts once reads catch up with the table, and misses their corrections,
+or stalls when the start read is refused. The main bench sends verdicts at
+full rate and never lets reads catch up. A new unit bench,
+``tb/unit/ecc_port_gather_slots_tb.sv``, holds each of the twelve slots of
+both ports while only some of its rows' verdicts are in, with the start read
+granted and refused, and checks that no row is read before its verdict and
+that rows and status leave as the specification says. With the mutation made
+by hand in a scratch copy it failed with 52 errors, all on lane 5's slot 1
+("frame 1: row 25 requested with 25 verdicts in", "3 rows and 5 bits
+corrected, expected 4 and 6"); made on each of the 24 slots in turn, each
+was caught. Mutant 93 stays a survivor in the sign-off command's check, which
+runs the main bench.
 
 Probe build
 ~~~~~~~~~~~
