@@ -103,3 +103,6 @@ function checks run with seven jobs.
    * - 2cd6726
      - 1,246 s (20 min 46 s)
      - clean clone, empty HOME, main back at release 1.2's design, a whole sign-off running beside it
+   * - 040ba72
+     - 1,107 s (18 min 27 s)
+     - clean clone, empty HOME, release 1.4's ECO from a fresh start build, with make unit; a whole sign-off running beside it

@@ -390,3 +390,66 @@ reached, with its share of the core.
      - not routed
      - not read
      - "Release 1.3"
+   * - 1.4, RTL from synthesis (ECO=none), release 1.2's grid
+     - final
+     - -0.3
+     - -0.3
+     - 8.9
+     - 107 on 94 edges
+     - 0
+     - 30,529 (70%)
+     - "Release 1.4"
+   * - 1.4, ECO on release 1.2's routed database, release 1.2's grid
+     - patch and final
+     - 7.6
+     - 0.0
+     - 11.2
+     - release 1.2's (257 edges)
+     - 0
+     - 30,630 (71%)
+     - "Release 1.4"
+   * - the same, M8 1.6 um every 10 um, M9 2 um every 6 um
+     - patch and final
+     - 7.5
+     - 0.0
+     - 11.2
+     - release 1.2's
+     - 0
+     - 30,630 (71%)
+     - "Release 1.4"
+   * - the same, M8 2 um every 10 um
+     - patch and final
+     - 7.3
+     - 0.0
+     - 11.1
+     - release 1.2's
+     - 0
+     - 30,630 (71%)
+     - "Release 1.4"
+   * - the same, M8 1.6 um every 8 um
+     - patch and final
+     - 7.2
+     - 0.0
+     - 11.2
+     - release 1.2's
+     - 0
+     - 30,630 (71%)
+     - "Release 1.4"
+   * - the same, M8 2 um every 8 um (adopted)
+     - patch and final
+     - 6.9
+     - 0.0
+     - 11.2
+     - release 1.2's
+     - 0
+     - 30,630 (71%)
+     - "Release 1.4"
+   * - the same, M8 2 um every 6 um
+     - patch and final
+     - 5.7
+     - 0.0
+     - 11.2
+     - release 1.2's
+     - 0
+     - 30,630 (71%)
+     - "Release 1.4"
