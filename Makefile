@@ -104,12 +104,13 @@ $(FLOW)/eco/$(DESIGN).odb: $(FLOW)/route/$(DESIGN).odb $(FLOW_COMMON) flow/$(DES
 # The released layout is release 1.2's routed database with the RTL change of
 # eco/rtl.patch made by eco/patch.tcl (the patch stage). The start is built by
 # the same flow, in its own build folder, from the RTL with the patch taken
-# back out, which must be release 1.2's RTL file for file. ECO=none lays out
-# the RTL from synthesis instead.
+# back out, which must be release 1.2's RTL file for file. The leakage stage
+# (eco/leakage.tcl) then swaps SLVT logic cells with setup slack to spare for
+# their RVT twins in place. ECO=none lays out the RTL from synthesis instead.
 ECO ?= patch
 START = $(BUILD)/start
 START_RTL = $(addprefix $(START)/,$(RTL_FILES))
-FINAL_FROM = $(if $(filter patch,$(ECO)),patch,eco)
+FINAL_FROM = $(if $(filter patch,$(ECO)),leakage,eco)
 # The floorplan, placement and route that the ECO keeps are the start's.
 LAYOUT_FLOW = $(if $(filter patch,$(ECO)),$(START)/flow,$(FLOW))
 PLACED = $(if $(filter patch,$(ECO)),$(START)/flow/final/$(DESIGN).odb,$(FLOW)/place/$(DESIGN).odb)
@@ -131,6 +132,11 @@ $(FLOW)/patch/$(DESIGN).odb: $(START)/flow/final/$(DESIGN).odb $(NETLIST) $(FLOW
 	FLOW_START=$(START)/flow $(FLOW_ENV) $(LAYOUT) eco/patch.tcl > $(@D)/patch.log 2>&1 || (tail -20 $(@D)/patch.log; exit 1)
 	grep "^patch:" $(@D)/patch.log
 	head -3 $(@D)/timing.rpt
+
+$(FLOW)/leakage/$(DESIGN).odb: $(FLOW)/patch/$(DESIGN).odb $(FLOW_COMMON) eco/leakage.tcl
+	mkdir -p $(@D)
+	$(FLOW_ENV) $(LAYOUT) eco/leakage.tcl > $(@D)/leakage.log 2>&1 || (tail -20 $(@D)/leakage.log; exit 1)
+	grep "^leakage:" $(@D)/leakage.log
 
 $(FLOW)/final/$(DESIGN).odb: $(FLOW)/$(FINAL_FROM)/$(DESIGN).odb $(FLOW_COMMON) flow/$(DESIGN)/final.tcl
 	mkdir -p $(@D)

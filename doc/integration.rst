@@ -34,7 +34,8 @@ Changes from 1.2
   supply every 6 um, in place of 1.6 um every 10 um. The bumps above them are
   assumed to alternate on a 50 um array (below).
 - The timing models are new, since the ECO added cells on the lanes' ready
-  paths and the grid's M8 straps are denser over the M7 wires.
+  paths, the grid's M8 straps are denser over the M7 wires, and logic cells
+  with setup slack to spare are RVT in place of SLVT.
 
 Release 1.3, not released
 -------------------------

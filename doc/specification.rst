@@ -1073,6 +1073,19 @@ New cells are legalized with every start cell locked, their nets are routed
 again, and the final netlist is proven equivalent to the RTL. ``ECO=none``
 lays out the RTL from synthesis instead.
 
+The denser M8 straps add capacitance to the M7 wires below them, and the
+workload's full-load standard-cell power on the patch stage's database rose
+above release 1.0's bound. The leakage stage (``eco/leakage.tcl``) then gives
+SLVT logic cells the RVT cell of the same name and footprint, which at the
+typical corner leaks about a hundredth as much, with no cell moved and no
+wire changed. Cells are taken one at a time, the most slack first, among
+those whose outputs have 45 ps of setup slack at the slow corner; a cell
+stays RVT only if its outputs keep 30 ps with it swapped, and only if the
+nets that it loads and the outputs of the cells that it drives have 30 ps,
+so that no load or slew of a path under 30 ps changes. Cells with a pin on a
+clock net are left alone. The stage fails if the worst setup or hold slack
+falls by more than 0.5 ps or a slew, capacitance or fanout limit is broken.
+
 RTL freeze
 ----------
 

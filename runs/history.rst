@@ -106,3 +106,6 @@ function checks run with seven jobs.
    * - 040ba72
      - 1,107 s (18 min 27 s)
      - clean clone, empty HOME, release 1.4's ECO from a fresh start build, with make unit; a whole sign-off running beside it
+   * - d292cb6
+     - 1,131 s (18 min 51 s)
+     - clean clone, empty HOME, on a new build machine; the whole sign-off of release 1.4 running beside it
