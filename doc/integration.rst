@@ -296,22 +296,22 @@ without cell delays, so all of these are estimates.
      - limit
      - source
    * - full load: every lane at channel rate, six bad rows in every frame
-     - 42.5 mW (154.0 mW with the macros)
+     - 42.4 mW (153.8 mW with the macros)
      - 100%
      -
      - ``make power-figures``; sign-off ``power``
    * - partial load: two lanes at channel rate, clean frames
-     - 7.51 mW
-     - 17.7%
+     - 7.43 mW
+     - 17.6%
      - 35%
      - ``make power-figures``
    * - idle: lanes quiet, no macro enabled (0 of 19)
-     - 1.25 mW
-     - 2.9%
+     - 1.20 mW
+     - 2.8%
      - 15%
      - ``make power-figures``
 
-The static drop at full load is 2.09% on VDD and 1.90% on VSS (14.6 and
+The static drop at full load is 2.08% on VDD and 1.90% on VSS (14.6 and
 13.3 mV), against 2.4%, which is the limit of 3% at 1.25 times full load
 scaled to full load. The worst pins are the supply pins of the lower buffer
 macros of lanes 7 (VDD) and 0 (VSS), in the die's south corners, whose

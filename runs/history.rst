@@ -109,3 +109,6 @@ function checks run with seven jobs.
    * - d292cb6
      - 1,131 s (18 min 51 s)
      - clean clone, empty HOME, on a new build machine; the whole sign-off of release 1.4 running beside it
+   * - 7faf149
+     - 1,284 s (21 min 24 s)
+     - clean clone, empty HOME, with release 1.4's leakage stage; a whole sign-off running beside it

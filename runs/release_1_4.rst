@@ -145,3 +145,157 @@ denser M8. Hold is +10.9 ps, as in release 1.2.
 The IR goal and the own IR map's ceilings, which were release 1.0's figures
 at four times the bumps, move to this run's (2.09%, and 2.09% and 1.90% a
 rail). The setup and hold goals stay at release 1.0's.
+
+Whole sign-off of commit d292cb6
+--------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` ran on a clean clone of commit
+d292cb6 with an empty build folder, on a new build machine, from 02:23 to
+04:23 on 2026-12-24, with CI running beside it for its first 19 minutes.
+The sign-off command passed every check (``SIGNOFF PASS sakaraha_ecc: 31
+passed; not applicable: antenna, levels, record``), with setup +15.024 ps
+and hold +10.914 ps, but one of the project's own scripts failed::
+
+    POWER FIGURES FAIL: full-load standard-cell power is 42.541 mW, above 42.532 mW
+
+The bound is release 1.0's figure. Release 1.2's database (the start), with
+its own netlist on the same bench, reads 42.495 mW. By the power report's
+groups the rise of 46 uW is mostly switching power: 24 uW on logic nets and
+16 uW on clock nets, the rest internal power of the clock cells and
+registers, while leakage stays within 0.1 uW. The M7 wires of those nets lie
+under the denser M8 straps. The record of that run was not kept.
+
+The leakage stage
+-----------------
+
+The stage (``eco/leakage.tcl``; "Sakaraha-ECC specification", Functional
+ECO) was built on that build, each try read at the flow's own extraction
+(setup and hold in ps, leakage of the logic cells at the typical corner
+without activity, 141.1 uW before the stage):
+
+.. list-table::
+   :header-rows: 1
+
+   * - try
+     - cells to RVT
+     - setup
+     - hold
+     - logic leakage (uW)
+     - result
+   * - all SLVT cells whose outputs have 100 ps, given back under 60 ps
+     - 3,569
+     - 6.23
+     - not read
+     - not read
+     - the stage's setup check failed: a swapped cell's new input capacitance
+       loads a net of a nearly critical path
+   * - the same, and none on a net under 40 ps
+     - 3,321
+     - 6.86
+     - 4.9
+     - not read
+     - 2,600 of the candidates were clock buffers, whose pins carry the clock
+       gates' setup slack; ``apb_pclk``'s were swapped and its scan shift
+       lost 6 ps of hold. Cells with a pin on a clock net are left alone
+       since, and the stage checks hold
+   * - the same without clock cells
+     - 933
+     - 6.86
+     - 11.16
+     - 133.5
+     - too few: the swap of a whole group takes several cells of a path
+       under the floor together, and both go back
+   * - one cell at a time, the most slack first, from 45 ps, floor 30 ps,
+       none on a net under 30 ps
+     - 4,734
+     - 6.71
+     - 11.16
+     - 101.2
+     - lane 7's worst path lost 0.15 ps: a swapped cell on a side input of
+       ``_110862_`` raised the slew that the timer takes as the worst over
+       its inputs from 40.04 to 40.84 ps
+   * - the same, and none driving a cell whose outputs have under 30 ps
+       (adopted)
+     - 4,330
+     - 6.86
+     - 11.16
+     - 104.3
+     - the power figures read 42.351 mW (``POWER FIGURES PASS``)
+
+A sign-off run of the adopted stage, ``signoff run
+signoff/sakaraha_ecc_eco.toml --only frozen,slack,electrical,power,ir,corners``
+(run ``vt1``, 19 minutes), passed every check it ran: setup +15.024 ps and
+hold +10.914 ps, as before the stage, and a drop of 2.08% on VDD and 1.90%
+on VSS. The ``frozen`` check passes with the cells' new masters, since no
+cell moves. The stage takes about a minute, and its choice is the same in
+every run at the same thread count (4,330 cells in each of three runs).
+
+Whole sign-off of commit 7faf149
+--------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` ran on a clean clone of commit
+7faf149 with an empty build folder, from 05:17 to 07:27 on 2026-12-24, with
+CI running beside it for its first 21 minutes. A first call on the same
+clone with ``SIGNOFF_FLAGS="--record --release"`` had built the layout and
+views and run the own scripts, but the sign-off command refused the pair of
+options at once (``SIGNOFF ERROR: CI and releases compare figures with the
+record; write it in a run of your own``); the run below started again from
+an empty build. The leakage stage swapped the same 4,330 cells. The sign-off
+command's summary lines, in the order they came::
+
+    PASS  lock         3 of 3 items passed, 1 s
+    PASS  rebuilt      4 of 4 items passed, 3 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  size         2 of 2 items passed, 52 s
+    PASS  placement    4 of 4 items passed, 76 s
+    PASS  design       14 of 14 items passed, 85 s
+    PASS  structure    7 of 7 items passed, 98 s
+    PASS  frozen       4 of 4 items passed, 353 s
+    PASS  crossings    6 of 6 items passed, 592 s
+    PASS  lvs          7 of 7 items passed, 719 s
+    PASS  equiv        6 of 6 items passed, 1217 s
+    PASS  electrical   13 of 13 items passed, 1493 s
+    PASS  parasitics   3 of 3 items passed, 1495 s
+    PASS  slack        42 of 42 items passed, 1499 s
+    PASS  corners      11 of 11 items passed, 1499 s
+    PASS  grid         7 of 7 items passed, 1559 s
+    PASS  rtl          6 of 6 items passed, 2627 s
+    PASS  macros       11 of 11 items passed, 3283 s
+    PASS  coverage     3 of 3 items passed, 3359 s
+    PASS  bench        16 of 16 items passed, 3572 s
+    PASS  power        4 of 4 items passed, 3845 s
+    PASS  exceptions   3 of 3 items passed, 3937 s
+    PASS  clocks       16 of 16 items passed, 3938 s
+    PASS  constrained  19 of 19 items passed, 3938 s
+    PASS  sdc          21 of 21 items passed, 3939 s
+    PASS  routing      6 of 6 items passed, 3980 s
+    PASS  ir           2 of 2 items passed, 4164 s
+    PASS  gatesim      24 of 24 items passed, 4303 s
+    PASS  drc          3 of 3 items passed, 4852 s
+    PASS  mutants      2 of 2 items passed, 4973 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  faults       10 of 10 items passed, 1552 s
+    N/A   record       21 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS sakaraha_ecc: 31 passed; not applicable: antenna, levels, record
+
+Figures of the run (``runs/signoff.csv`` and the run's report): setup
++15.024 ps (lane 7's accumulator to ``u_queue.u_mem0``, as before the leakage
+stage), hold +10.914 ps, recovery +33.5 ps, scan shift +5.75 ns, power 153.80
+mW, drop 2.0841% on VDD (14.6 mV at lane 7's lower buffer macro) and 1.898%
+on VSS (13.3 mV at lane 0's), 4,330 cells resized, 15 added and none moved
+against the start, clock slew 30.9 ps and port skew 19.9 ps, coverage 99.6%
+of lines and branches, mutants 29 of 30 (survivor 23) and control 19 of 20
+(survivor 93 by the main bench alone), faults 10 of 10. Every own script
+passed::
+
+    SCAN SHIFT PASS
+    POWER FIGURES PASS      full load 42.351 mW, partial 17.6%, idle 2.8%
+    IR MAP PASS
+    RESET XCHECK PASS
+    OWN FIGURES PASS        SLVT 12.0%, gated flops 99.1%, 126,250 cells
+    CLOCK REPORT DONE
+    MODEL CHECK PASS        models within 0.60 ps of the flat block
+
+The release run (``signoff run signoff/sakaraha_ecc_eco.toml --release``)
+has not been made on this build.

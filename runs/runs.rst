@@ -453,3 +453,12 @@ reached, with its share of the core.
      - 0
      - 30,630 (71%)
      - "Release 1.4"
+   * - the adopted ECO and the leakage stage (4,330 logic cells SLVT to RVT)
+     - leakage and final
+     - 6.9
+     - 0.0
+     - 11.2
+     - release 1.2's
+     - 0
+     - 30,630 (71%)
+     - "Release 1.4"
