@@ -190,13 +190,13 @@ specification's floorplan, and each case is covered by the layout runs of
    * - T5
      - "IR within the limits" lets the block's drop grow to 1.3% and cut the parent's share of the budget from 1.9% to 1.4%.
      - low
-     - The static drop at full load is held at release 1.0's, 0.893% on VDD and 0.858% on VSS. Release 1.1's layout missed it on VSS (0.904%), at a clock leaf buffer on a row end beyond the last M5 strap and at lane 7's lower macro; release 1.2 adds a supply ECO on the routed database: the macros' M5 straps at 1.08 um in place of 2.16 um, and clock cells moved off row ends beyond half a strap pitch ("Static drop by ECO" in runs/).
-     - the ``ir_drop_pct`` goal of the whole sign-off run and ``make ir-map`` (each rail's ceiling): release 1.2's whole run reads 0.73% on VDD and 0.78% on VSS; ``make own-figures`` fails on a clock cell at a row end beyond the straps' reach (seen failing on release 1.1's database with 170 such cells)
+     - The static drop at full load is held at the adopted layout's figure, so that no later layout takes the parent's share. Release 1.2 added a supply ECO on the routed database (the macros' M5 straps at 1.08 um in place of 2.16 um, clock cells moved off row ends beyond half a strap pitch; "Static drop by ECO" in runs/), but its figures rested on feed points at a 25 um checkerboard, four times the bumps a rail of the required 50 um array. Release 1.4 models 9 VDD and 9 VSS bumps alternating on the 50 um array, written from the final database, with the M8 and M9 straps built again (M8 2 um every 8 um, M9 2 um every 6 um): the drop is 2.08% on VDD and 1.90% on VSS, within the 2.4% limit, and the parent's share is restated in "Sakaraha-ECC integration notes" ("Release 1.4" in runs/).
+     - the ``ir_drop_pct`` goal of the whole sign-off run (2.09%) and ``make ir-map`` (ceilings of 2.09% on VDD and 1.90% on VSS): release 1.4's whole run reads 2.084% and 1.898%; ``make check-power-sources`` fails when the feed points differ from the final database (seen failing on the old table); ``make own-figures`` fails on a clock cell at a row end beyond the straps' reach (seen failing on release 1.1's database with 170 such cells)
 
 Release 1.3 moved the syndrome vectors from the lanes to the queue in
 64-bit beats, and its plan was reviewed before its RTL was written (cases U1
-to U4). Release 1.3 is not released, and main's head carries release 1.2's
-RTL again, so the fixes, tests and runs below stand at commit 6ea110b
+to U4). Release 1.3 is not released, and main's head carries release 1.4's
+RTL, which is release 1.2's with two faults mended, so the fixes, tests and runs below stand at commit 6ea110b
 ("Release 1.3" in runs/), where each test was run on the RTL with the beats.
 
 .. list-table::

@@ -7,9 +7,11 @@ behaviour are in "Sakaraha-ECC interface", resets and clocking in
 "Sakaraha-ECC specification", section Clocks, resets and modes.
 
 Release 1.4 is release 1.2's routed database (commit 1127e0a) with a
-functional ECO: two RTL faults mended in 15 cells, and the supply grid's M8
-and M9 straps built again for the 50 um bump array ("Sakaraha-ECC
-specification", section Functional ECO). Release 1.2 is release 1.1's layout
+functional ECO: two RTL faults mended in 15 cells, the supply grid's M8
+and M9 straps built again for the 50 um bump array, and 4,330 SLVT logic
+cells with setup slack to spare swapped in place for RVT ("Sakaraha-ECC
+specification", section Functional ECO). It is the released version, commit
+8e24bcc ("Release 1.4" in runs/). Release 1.2 is release 1.1's layout
 (commit f96185c, the frozen RTL of commit cdbafa7 with every unit held to a
 region by the data flow) with a supply ECO on the routed database ("Static
 drop by ECO" in runs/). Releases 1.2, 1.1 and 1.0 (commit 9f9702d) are each

@@ -43,6 +43,30 @@ is the plan's proof, 257 gcell edges over capacity at global route against
 though sign-off reads +15.6 against +14.3), and 6.9 ps of the core reset's
 recovery slack (+34.4 ps against +41.3 ps).
 
+Release 1.4
+-----------
+
+Release 1.4 is commit 8e24bcc: the design, layout scripts and sign-off
+configuration of commit 7faf149 with the record its whole sign-off wrote. It
+is release 1.2's routed database with a functional ECO of 15 cells that
+mends two RTL faults (STATUS between BIST busy and done, and a disabled lane
+taking one more frame), the supply grid's M8 and M9 straps built again for
+VDD and VSS bumps alternating at 50 um, and 4,330 SLVT logic cells with
+setup slack to spare swapped in place for RVT ("Release 1.4").
+
+``make signoff SIGNOFF_FLAGS=--record`` from a clean clone of commit 7faf149
+gave ``SIGNOFF PASS sakaraha_ecc: 31 passed`` and wrote the record, with
+every own script passing. The release run on that build, at commit 8e24bcc,
+gave ``SIGNOFF PASS sakaraha_ecc: 32 passed`` under the release bars, with
+the record matched in all 23 figures. Against release 1.2 it keeps the
+latency (34 cycles) and the frame interval (41.14 cycles) and the plan's
+open proof; setup is +15.0 ps against +15.6 ps (the denser M8 straps over
+the worst path's M7 wires), hold +10.9 ps as before, and the drop 2.08% on
+VDD and 1.90% on VSS with 9 bumps a rail on the 50 um array, where release
+1.2's 0.73% and 0.78% were read with 36 feed points a rail on a 25 um
+checkerboard.
+Release 1.3 (commit 6ea110b) was not released ("Release 1.3").
+
 Plans tried for the regions' proof
 ----------------------------------
 

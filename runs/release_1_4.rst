@@ -297,5 +297,52 @@ passed::
     CLOCK REPORT DONE
     MODEL CHECK PASS        models within 0.60 ps of the flat block
 
-The release run (``signoff run signoff/sakaraha_ecc_eco.toml --release``)
-has not been made on this build.
+Release run
+-----------
+
+``signoff run signoff/sakaraha_ecc_eco.toml --release -j 4 --out
+build/signoff/release`` ran on the same build in the same clone, brought
+forward to commit 8e24bcc (which adds only records and documents, among them
+the renewed ``runs/signoff.csv``), from 07:48 to 09:16 on 2026-12-24 under
+version 1.6d of the sign-off command. It passes every check under the release
+bars and matches the record in all 23 figures. Lines cut from its output::
+
+    PASS  lock         3 of 3 items passed, 1 s
+    PASS  rebuilt      4 of 4 items passed, 3 s
+    PASS  frozen       4 of 4 items passed, 437 s
+    PASS  slack        42 of 42 items passed, 1601 s
+    PASS  power        4 of 4 items passed, 2627 s
+    PASS  coverage     3 of 3 items passed, 2720 s
+    PASS  ir           2 of 2 items passed, 2839 s
+            note: static, with ideal supplies: VDD at the 108 points of power.sources; VSS at the 108 points of power.sources
+    PASS  gatesim      24 of 24 items passed, 3044 s
+    PASS  drc          3 of 3 items passed, 3536 s
+    PASS  mutants      2 of 2 items passed, 3738 s
+            note: survivor 23 (all): rtl/ecc_lane.sv:653: g_lane[0].u_lane.ready_q inverted in '~ready_q', in the logic of g_lane[0].u_lane.ready_q
+            note: survivor 93 (control): rtl/ecc_port_gather.sv:128: g_port[1].u_gather.slot_hit[4] stuck at 0 in 'if (rst || slot_clear[t]) begin', in the logic of g_port[1].u_gather.table_rows
+            note: survivor 108 (control): rtl/ecc_apb.sv:167: u_apb.gate_open stuck at 1
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  faults       10 of 10 items passed, 1677 s
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS sakaraha_ecc: 32 passed; not applicable: antenna, levels
+
+    mutants   all       96.667 % (at least 85), 29 of 30 caught (2 others proved equivalent)
+    mutants   control   90 % (at least 70), 18 of 20 caught (0 others proved equivalent, 1 set aside)
+    coverage  lines     99.641 % (at least 90), 1109 of 1113 covered
+    coverage  branches  99.598 % (at least 90), 496 of 498 covered
+    ir        drop/VDD  2.0841 % (at most 2.4), 14.6 mV at g_lane[7].u_lane.u_buf_lo.u_ram
+    ir        drop/VSS  1.898 % (at most 2.4), 13.3 mV at g_lane[0].u_lane.u_buf_lo.u_ram
+
+Every other check (size, placement, design, structure, grid, crossings,
+equiv, lvs, parasitics, electrical, corners, macros, rtl, bench,
+constrained, exceptions, clocks, sdc, routing) passed as well, with setup
++15.024 ps and hold +10.914 ps as in the whole run. Under the release bars the
+mutant check counts the main bench alone: besides mutants 23 and 93, which
+unit benches catch ("Sakaraha-ECC verification", Draw on release 1.4's RTL),
+control mutant 108, ``gate_open`` stuck at 1 (mutant 109 of earlier draws),
+survives there; the probe build catches it, which counts in the whole run
+but not at a release.
+
+The one open item, the plan's proof (``floorplan:regions_proof`` in
+``tb/pending``), has a key of the project's own, which the command does not
+judge, so the release run's pass leaves it open, as for release 1.2.

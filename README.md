@@ -27,9 +27,13 @@ run of `make signoff` on a clean clone of commit 7faf149
 
 ## Release
 
-Release 1.2, commit 1127e0a, is the released version. Main's head carries
-release 1.4, which is signed off but not yet released: its release run
-(`signoff run signoff/sakaraha_ecc_eco.toml --release`) has not been made.
+Release 1.4 is the released version: commit 8e24bcc, which holds the
+design, layout scripts and sign-off configuration of commit 7faf149 and the
+record that its whole sign-off wrote. Its release run (`signoff run
+signoff/sakaraha_ecc_eco.toml --release`) passed on the build of that whole
+sign-off ("Release run" in `runs/release_1_4.rst`). Release 1.2 (commit
+1127e0a) was the released version before it.
+
 Release 1.4 is release 1.2's routed database (commit 1127e0a) with a
 functional ECO of 15 cells that mends two RTL faults, STATUS reading neither
 BIST busy nor done at the end of a run and a disabled lane taking one more
@@ -44,18 +48,19 @@ the plans tried for the open item and CI's run times are in
 
 ## Status
 
-Release 1.4 is signed off. `make signoff SIGNOFF_FLAGS=--record` on a clean
-clone of commit 7faf149 with an empty build folder gave `SIGNOFF PASS
-sakaraha_ecc: 31 passed; not applicable: antenna, levels, record`, renewed
-`runs/signoff.csv`, rebuilt the views (equal to those committed), and every
-own script passed ("Whole sign-off of commit 7faf149" in
-`runs/release_1_4.rst`). CI (`.ci/run`, empty HOME) passed on a clean clone
-of the same commit in 21 minutes 24 seconds.
+Release 1.4 is signed off and released. `make signoff SIGNOFF_FLAGS=--record`
+on a clean clone of commit 7faf149 with an empty build folder gave `SIGNOFF
+PASS sakaraha_ecc: 31 passed; not applicable: antenna, levels, record`,
+renewed `runs/signoff.csv`, rebuilt the views (equal to those committed), and
+every own script passed ("Whole sign-off of commit 7faf149" in
+`runs/release_1_4.rst`). The release run on that build, at commit 8e24bcc,
+gave `SIGNOFF PASS sakaraha_ecc: 32 passed; not applicable: antenna, levels`
+under the release bars, with the record matched in all 23 figures ("Release
+run"). CI (`.ci/run`, empty HOME) passed on a clean clone of commit 7faf149
+in 21 minutes 24 seconds.
 
 Open:
 
-- The release run of release 1.4 has not been made, so release 1.2 stays the
-  released version until it passes.
 - One item of the layout plan stays open in `tb/pending`, judged by the
   project's floorplan check and not by the sign-off command: release 1.2's
   first global route, which release 1.4 keeps, leaves 257 gcell edges over
@@ -125,8 +130,11 @@ reports of that build (all in `runs/release_1_4.rst`). Release 1.2's and
 - Mutants 23 (the disabled lane's term) and 93 (a gather slot table) of the
   draw on release 1.4's RTL survive the top-level testbench, which is locked.
   Unit benches catch both, but the sign-off command's mutant check does not
-  run them. The BIST status case emulates two synchronizers resolving a cycle
-  apart by skewing done against busy ("Sakaraha-ECC verification", Unit
+  run them. Control mutant 108 (the APB unit's root gate held open) survives
+  the main bench too; the bench's probe build catches it, which does not
+  count at a release, so the release run reads 90% of control mutants. The
+  BIST status case emulates two synchronizers resolving a cycle apart by
+  skewing done against busy ("Sakaraha-ECC verification", Unit
   testbenches).
 - Power and IR figures are estimates from typical macro views and a simulation
   without cell delays. Sign-off adds the specification's every-cycle figure to
