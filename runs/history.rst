@@ -136,3 +136,6 @@ function checks run with seven jobs.
    * - 7faf149
      - 1,284 s (21 min 24 s)
      - clean clone, empty HOME, with release 1.4's leakage stage; a whole sign-off running beside it
+   * - a254238
+     - 1,286 s (21 min 26 s)
+     - clean clone, empty HOME, release 1.4 as released (records and documents changed since 7faf149)
